@@ -1,0 +1,45 @@
+// Clocks and resets
+module gdc_clkrst (
+  input  logic clk_core,
+  input  logic hclk,
+  input  logic tclk,
+  input  logic hresetn,
+  input  logic scan_mode,
+  output logic core_clock,
+  output logic reg_clock,
+  output logic core_reset_n,
+  output logic reg_reset_n
+);
+
+  logic core_reset_sync;
+
+  // Clock muxes
+  sky130_fd_sc_hd__mux2_4 u_core_clock_mux (
+    .A0 (clk_core),
+    .A1 (tclk),
+    .S  (scan_mode),
+    .X  (core_clock)
+  );
+
+  sky130_fd_sc_hd__mux2_4 u_reg_clock_mux (
+    .A0 (hclk),
+    .A1 (tclk),
+    .S  (scan_mode),
+    .X  (reg_clock)
+  );
+
+  // Core reset synchroniser
+  gdc_sync2 u_core_reset_sync (
+    .clock    (core_clock),
+    .reset_n  (hresetn),
+    .data_in  (1'b1),
+    .data_out (core_reset_sync)
+  );
+
+  // The tester drives the core reset directly in scan mode.
+  assign core_reset_n = scan_mode ? hresetn : core_reset_sync;
+
+  // Register reset is the bus reset, released with hclk
+  assign reg_reset_n = hresetn;
+
+endmodule
