@@ -56,7 +56,18 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=phase90",
+      "+test=drift",
+      "+test=bin_change",
+      "+test=invalid",
+      "+test=epoch_len",
+      "+test=ahb",
+      "+test=cdc",
+      "+test=collide",
+      "+test=overrun",
+      "+test=scan",
+      "+test=reset"
     ]
   },
   "spec": "spec/gdc.rst",

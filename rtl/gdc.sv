@@ -1,6 +1,6 @@
 // Line-bias and group-delay calibrator
 module gdc #(
-  parameter int N_TAPS = 6
+  parameter int N_TAPS = 4
 ) (
   input  logic        clk_core,
   input  logic        hclk,

@@ -44,8 +44,8 @@ Parameter
 ============  ========  =======  ===========================================
 Name          Default   Range    Meaning
 ============  ========  =======  ===========================================
-N_TAPS        6         4 to 7   Taps per lane. c0 = N_TAPS div 2 is the
-                                 centre tap (3 for 6 taps).
+N_TAPS        4         4 to 7   Taps per lane. c0 = N_TAPS div 2 is the
+                                 centre tap (2 for 4 taps).
 ============  ========  =======  ===========================================
 
 Clocks and modes
@@ -655,7 +655,7 @@ comment line that names its generator. ``tests/cases/index.txt`` lists one
 case a line: name, number of samples, number of ops. Lines starting with
 ``#`` are comments.
 
-Each case runs with N_TAPS = 6. Sample index i counts from n0.
+Each case runs with N_TAPS = 4. Sample index i counts from n0.
 
 ========  ===================================================================
 File      Line format (``$readmemh``)

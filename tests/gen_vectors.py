@@ -124,7 +124,7 @@ class Case:
         return 0
 
     def run(self):
-        model = gm.Gdc(n_taps=6)
+        model = gm.Gdc(n_taps=4)
         ops = []
 
         # configuration before ENABLE

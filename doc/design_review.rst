@@ -1,0 +1,77 @@
+=============
+Design review
+=============
+
+The architecture plan was reviewed before any RTL was written. Each finding
+below gives the failing case, its severity, the fix as built and the test or
+run that shows it. A second reading of the plan and the requirements added
+six more cases (R-1 to R-6). State is one of:
+
+* shown: the named test or run passes on the current design,
+* failing: the named test runs and fails,
+* open: the stage that shows it has not been reached.
+
+Results are from the bench runs named in the README (Verification).
+
+Plan review
+===========
+
+=====  ========  ==============================================  ==============================================  ===================================  =======
+Item   Severity  Failing case                                    Fix as built                                    Test or run                          State
+=====  ========  ==============================================  ==============================================  ===================================  =======
+DR-1   high      Real taps fitted to a lane-independent          The LMS de-rotates the 16 lags by the lane's    bench ``phase90``; model test        shown
+                 reference converge to cos(theta) times the      Kalman bias, after the lane's Kalman step.      of the gain at 90 and 180 degrees   
+                 optimum: zero gain at 90 degrees.
+DR-2   high      The rotator removes the drift twice and the     Each Kalman result reloads the NCO with the     bench ``drift``; model test          shown
+                 residual steps at every epoch.                  predicted bias at the apply boundary; the       of the drift residual
+                                                                 accumulator then steps by the drift.
+DR-3   high      A free-slot read meets a write-back of the      Write-back at t+4 on even cycles; free reads    RTL assertions in ``gdc_hist``;      shown
+                 same word; the macro's read data is             on odd cycles; epoch event after the last       bench ``workload`` reads the live
+                 undefined.                                      write-back.                                     slot at full rate
+DR-4   high      Back-to-back configuration writes tear or are   Master copy, held transfer bank, pending        bench ``ahb`` (bursts and            shown
+                 lost in the clock crossing.                     flag.                                           back-to-back writes)
+DR-5   high      A bin change splits an engine's read-modify-    The pass latches lane, bins and slot at its     bench ``bin_change``                 shown
+                 write across two bins.                          start.
+DR-6   high      A window access hangs the bus while clk_core    CORE_READY crosses to hclk; ERROR at once in    bench ``cdc``                        shown
+                 is stopped or in reset.                         core reset and after 512 hclk cycles.
+DR-7   medium    A configuration written mid-epoch takes effect  The core applies a received bank at the next    bench ``epoch_len``                  shown
+                 mid-epoch.                                      boundary; the epoch ends when the count
+                                                                 reaches or passes the length.
+DR-8   medium    No minimum epoch length.                        EPOCH_LEN clamps to E_MIN = 64 frames and       bench ``epoch_len`` and              shown
+                                                                 reads back clamped; an overrun is skipped and   ``overrun``
+                                                                 counted.
+DR-9   high      In shift one tclk spans two unbalanced trees.   Clock muxes side by side near the die centre;   signoff timing in shift; project     open
+                                                                 both trees to one insertion target.             skew script
+DR-10  high      The macro rows did not fit the 48% core.        25 um edge and 40 um inner channels; core       floorplan run                        see README
+                                                                 recomputed from the synthesised area.
+DR-11  high      Ripple adders miss the period.                  Parallel-prefix adders, carry-save FIR,         placed timing at ss                  see README
+                                                                 pipelined engines.
+DR-12  medium    Insertion delay at its 3.5 ns limit.            Tree target 3.0 ns, muxes near the centre.      insertion-delay script after CTS     open
+DR-13  medium    One column of skew offsets cannot hold at       ss, tt and ff columns from one tree.            schedule script on the routed        open
+                 every corner.                                                                                   database
+DR-14  medium    The placement gate planned a missed clock.      Trial gate -0.67 ns; 0 ns before the first      placed timing report at ss           see README
+                                                                 tree.
+=====  ========  ==============================================  ==============================================  ===================================  =======
+
+Second reading
+==============
+
+=====  ========  ==============================================  ==============================================  ===================================  =======
+Item   Severity  Failing case                                    Fix as built                                    Test or run                          State
+=====  ========  ==============================================  ==============================================  ===================================  =======
+R-1    high      The first use of a bin runs on undefined        Valid flags per lane and bin, cleared by        bench ``bin_change`` (a never-used   shown
+                 memory and on another bin's covariance.         reset; first use seeds from the lane's last     bin); model test of first use
+                                                                 state and restarts the Kalman count.
+R-2    high      A window write to a tap or Kalman word between  u_taps and u_kstate use port 0 only; a window   bench ``collide``                    failing
+                 the engine's read and write-back is lost.       access waits while the engine holds the lane.
+R-3    high      A write in the first hclk cycle after reset is  The hclk domain is reset directly by hresetn;   bench ``ahb`` and ``reset``          shown
+                 accepted and dropped.                           only the core domain has a synchroniser.
+R-4    high      The late reply to a timed-out access answers    The timed-out request stays outstanding; later  bench ``cdc``                        shown
+                 the next access.                                window accesses answer ERROR until its reply
+                                                                 returns, and that reply is discarded.
+R-5    medium    One latched bin cannot serve both the table     The pass latches the slot's bin for updates     bench ``bin_change``; model test     shown
+                 update and the working taps.                    and the current bin for the refresh.
+R-6    high      Invalid samples are filtered, correlated and    Zeros enter for invalid samples; a dirty epoch  bench ``invalid``; model test        shown
+                 learned from.                                   is skipped; trk_valid needs N_TAPS valid
+                                                                 samples.
+=====  ========  ==============================================  ==============================================  ===================================  =======
