@@ -35,7 +35,17 @@ module gdc #(
   // Clocks and resets
   logic core_clock;
   logic reg_clock;
-  logic core_reset_n;
+  // Reset copies: regs, capture, code, epoch, corr 0-3, hist 0-3, eq 0-3, engine
+  localparam int RESET_COPIES = 17;
+  localparam int RESET_REGS = 0;
+  localparam int RESET_CAPTURE = 1;
+  localparam int RESET_CODE = 2;
+  localparam int RESET_EPOCH = 3;
+  localparam int RESET_CORR = 4;
+  localparam int RESET_HIST = 8;
+  localparam int RESET_EQ = 12;
+  localparam int RESET_ENGINE = 16;
+  logic [RESET_COPIES-1:0] core_reset_n;
   logic reg_reset_n;
 
   // Applied configuration
@@ -132,7 +142,9 @@ module gdc #(
   // Scan chains are stitched after synthesis
   assign scan_out = 8'd0;
 
-  gdc_clkrst u_clkrst (
+  gdc_clkrst #(
+    .RESET_COPIES (RESET_COPIES)
+  ) u_clkrst (
     .clk_core     (clk_core),
     .hclk         (hclk),
     .tclk         (tclk),
@@ -148,7 +160,7 @@ module gdc #(
     .reg_clk            (reg_clock),
     .reg_rst_n          (reg_reset_n),
     .core_clk           (core_clock),
-    .core_rst_n         (core_reset_n),
+    .core_rst_n         (core_reset_n[RESET_REGS]),
     .scan_en            (scan_en),
     .ahb_hsel           (ahb_hsel),
     .ahb_haddr          (ahb_haddr),
@@ -201,7 +213,7 @@ module gdc #(
     .N_TAPS (N_TAPS)
   ) u_capture (
     .clock        (core_clock),
-    .reset_n      (core_reset_n),
+    .reset_n      (core_reset_n[RESET_CAPTURE]),
     .adc_iq       (adc_iq),
     .adc_valid    (adc_valid),
     .samples      (samples),
@@ -211,7 +223,7 @@ module gdc #(
 
   gdc_code u_code (
     .clock      (core_clock),
-    .reset_n    (core_reset_n),
+    .reset_n    (core_reset_n[RESET_CODE]),
     .enable     (cfg_enable),
     .chip_div   (cfg_chip_div),
     .code_delay (cfg_code_delay),
@@ -221,7 +233,7 @@ module gdc #(
 
   gdc_epoch u_epoch (
     .clock            (core_clock),
-    .reset_n          (core_reset_n),
+    .reset_n          (core_reset_n[RESET_EPOCH]),
     .enable           (cfg_enable),
     .epoch_len        (cfg_epoch_len),
     .temp_bin         (cfg_temp_bin),
@@ -258,7 +270,7 @@ module gdc #(
       .N_TAPS (N_TAPS)
     ) u_eq (
       .clock      (core_clock),
-      .reset_n    (core_reset_n),
+      .reset_n    (core_reset_n[RESET_EQ + k]),
       .scan_en    (scan_en),
       .samples    (fir_samples),
       .apply      (apply),
@@ -272,7 +284,7 @@ module gdc #(
 
     gdc_corr u_corr (
       .clock     (core_clock),
-      .reset_n   (core_reset_n),
+      .reset_n   (core_reset_n[RESET_CORR + k]),
       .running   (running),
       .frame_pos (frame_pos),
       .samples   (lag_samples),
@@ -284,7 +296,7 @@ module gdc #(
       .LANE (3'(k))
     ) u_hist (
       .clock       (core_clock),
-      .reset_n     (core_reset_n),
+      .reset_n     (core_reset_n[RESET_HIST + k]),
       .running     (running),
       .frame_pos   (frame_pos),
       .first_frame (first_frame),
@@ -374,7 +386,7 @@ module gdc #(
     .N_TAPS (N_TAPS)
   ) u_engine (
     .clk                (core_clock),
-    .rst_n              (core_reset_n),
+    .rst_n              (core_reset_n[RESET_ENGINE]),
     .scan_en            (scan_en),
     .cfg_enable         (cfg_enable),
     .cfg_kal_en         (cfg_kal_en),

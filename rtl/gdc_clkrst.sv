@@ -1,5 +1,7 @@
 // Clocks and resets
-module gdc_clkrst (
+module gdc_clkrst #(
+  parameter int RESET_COPIES = 17
+) (
   input  logic clk_core,
   input  logic hclk,
   input  logic tclk,
@@ -7,7 +9,7 @@ module gdc_clkrst (
   input  logic scan_mode,
   output logic core_clock,
   output logic reg_clock,
-  output logic core_reset_n,
+  output logic [RESET_COPIES-1:0] core_reset_n,
   output logic reg_reset_n
 );
 
@@ -36,8 +38,22 @@ module gdc_clkrst (
     .data_out (core_reset_sync)
   );
 
+  // Core reset copies
+  // One flop per unit releases that unit's reset a cycle after the
+  // synchroniser. Each copy is placed near its unit, so no single reset net
+  // spans the die.
+  logic [RESET_COPIES-1:0] reset_copy_q;
+
+  always_ff @(posedge core_clock or negedge core_reset_sync) begin
+    if (!core_reset_sync) begin
+      reset_copy_q <= '0;
+    end else begin
+      reset_copy_q <= '1;
+    end
+  end
+
   // The tester drives the core reset directly in scan mode.
-  assign core_reset_n = scan_mode ? hresetn : core_reset_sync;
+  assign core_reset_n = scan_mode ? {RESET_COPIES{hresetn}} : reset_copy_q;
 
   // Register reset is the bus reset, released with hclk
   assign reg_reset_n = hresetn;

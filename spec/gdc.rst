@@ -143,8 +143,10 @@ hclk          Reset directly by hresetn, assertion and release. There is no
               the configuration handshake and any window request are
               cleared, IRQ.EPOCH is cleared.
 core          Reset by a 2-flop synchroniser on the core clock (asynchronous
-              assertion, release at the second core clock edge after hresetn
-              rises). In shift the synchroniser is bypassed. The applied
+              assertion), followed by one reset copy flop per unit, so the
+              release reaches the units at the third core clock edge after
+              hresetn rises. In shift the synchroniser and the copies are
+              bypassed. The applied
               configuration returns to its reset values (ENABLE = 0), delay
               lines to zero, the valid history to all-invalid, the code
               generator, epoch counter, slot pointer, counters and status
@@ -158,7 +160,7 @@ SRAMs         Not reset. History, tap and Kalman tables keep their contents.
               when hresetn asserts may leave that one word undefined.
 ============  ================================================================
 
-After hresetn rises the core domain leaves reset at the second or third
+After hresetn rises the core domain leaves reset at the third or fourth
 clk_core edge. STATUS.CORE_READY then rises after two or three more hclk
 edges, through a second 2-flop synchroniser. Register accesses are accepted
 in the first hclk cycle after release. Window accesses answer ERROR until
@@ -462,7 +464,7 @@ x and y fit 33-bit signed registers.
 
 LMS step (after the lane's Kalman step)::
 
-    sh = max(0, bitlen(pk) - 11)
+    if lane == 0: sh = max(0, bitlen(pk) - 11)   # lane 0's pk, kept for lanes 1 to 3
     (cs, sn) = table(b)            # equalizer table, b after the Kalman step
     r[l] = sat12(((I_l*cs + Q_l*sn) >>> 11) >>> sh),  l = 0..15   (-2048..2047)
     if lane == 0: r0 = r           # reference response for lanes 1 to 3
@@ -477,6 +479,17 @@ LMS step (after the lane's Kalman step)::
 
 The de-rotation by b makes the taps see the lane's response and not its line
 phase, so the lane keeps its gain at any line phase.
+
+The normalising shift sh is computed once per pass, from the peak magnitude
+pk of lane 0 (the reference lane), and every lane uses it. pk = |I| + |Q|
+varies by up to a factor of 1.41 with the line phase, so a shift taken from
+each lane's own pk could differ by one between lanes of equal amplitude, and
+the LMS would then fit a gain off by a factor of 2. With the common shift,
+r of each lane keeps its amplitude relative to lane 0. r still saturates to
+12 bits. Lane 0's peak response lies between 724 and 2,047, so a lane more
+than about twice as strong as lane 0 saturates at its peak lags (always
+above 2.8 times, and from just over 1 times when lane 0's peak is near the
+top of its range).
 
 Refresh (after the lane's steps, with the latched current bin c)::
 

@@ -1,0 +1,149 @@
+# gdc build
+
+.DEFAULT_GOAL := place
+
+GDC_ROOT := $(abspath .)
+GDC_BUILD := $(GDC_ROOT)/build/gdc
+RESULTS := $(GDC_BUILD)/results
+STAMPS := $(GDC_BUILD)/stamps
+
+N_TAPS ?= 4
+NUM_CORES ?= 8
+GDC_RTL_FILES ?= $(sort $(wildcard $(GDC_ROOT)/rtl/*.sv))
+
+SRAM_MACROS := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+
+# Kit flow
+# Results, logs and reports go to one folder each, outside the kit's tree.
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=$(GDC_ROOT)/flow/gdc/setup.mk \
+  FLOW_HOME=$(FLOW_HOME) \
+  WORK_HOME=$(GDC_BUILD) \
+  RESULTS_DIR=$(RESULTS) \
+  LOG_DIR=$(GDC_BUILD)/logs \
+  REPORTS_DIR=$(GDC_BUILD)/reports \
+  OBJECTS_DIR=$(GDC_BUILD)/objects \
+  GDC_ROOT=$(GDC_ROOT) \
+  GDC_BUILD=$(GDC_BUILD) \
+  GDC_RTL_FILES="$(GDC_RTL_FILES)" \
+  N_TAPS=$(N_TAPS) \
+  NUM_CORES=$(NUM_CORES)
+
+# Stage inputs
+# A stage reruns when the hash of its inputs changes, not when a date does.
+SYNTH_INPUTS := $(GDC_RTL_FILES) flow/gdc/setup.mk constraints/gdc_flow.sdc \
+  scripts/sram_views.py
+FLOORPLAN_INPUTS := flow/gdc/setup.mk constraints/gdc_flow.sdc flow/lib/core_area.tcl \
+  flow/gdc/floorplan.tcl flow/gdc/pdn.tcl flow/gdc/supplies.tcl flow/lib/scan_replace.tcl flow/lib/macro_check.tcl
+PLACE_INPUTS := flow/gdc/setup.mk constraints/gdc_flow.sdc \
+  flow/lib/placement_padding.tcl flow/lib/report_place.tcl
+
+# Write the stamp only when the hash differs, so that its date moves only then
+define write_stamp
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $(filter-out FORCE,$^); echo "N_TAPS=$(N_TAPS) $(1)"; } | sha256sum | cut -d' ' -f1 > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp: $(notdir $@) changed"; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Keep a stage database when make is interrupted
+.PRECIOUS: $(RESULTS)/%.odb
+
+$(STAMPS)/synth.hash: $(SYNTH_INPUTS) FORCE
+	$(call write_stamp)
+
+$(STAMPS)/floorplan.hash: $(STAMPS)/synth.hash $(FLOORPLAN_INPUTS) FORCE
+	$(call write_stamp)
+
+$(STAMPS)/place.hash: $(STAMPS)/floorplan.hash $(PLACE_INPUTS) FORCE
+	$(call write_stamp)
+
+# Synthesis
+$(RESULTS)/1_synth.odb: $(STAMPS)/synth.hash
+	python3 scripts/sram_views.py --out $(GDC_BUILD)/views $(SRAM_MACROS)
+	$(ORFS) clean_synth
+	$(ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v
+	CORE_UTILIZATION_TARGET=0.48 DIE_ASPECT=1.2 CORE_MARGIN_X=10.12 CORE_MARGIN_Y=10.88 \
+	SYNTH_ODB=$@ CORE_AREA_MK=$(GDC_BUILD)/core_area.mk \
+	  openroad -exit -no_init -no_splash $(GDC_ROOT)/flow/lib/core_area.tcl
+
+# Floorplan, macros, pins, taps, power grid
+$(RESULTS)/2_floorplan.odb: $(STAMPS)/floorplan.hash | $(RESULTS)/1_synth.odb
+	$(ORFS) clean_floorplan
+	$(ORFS) do-floorplan
+
+# Global placement, repair, legalisation
+$(RESULTS)/3_place.odb: $(STAMPS)/place.hash | $(RESULTS)/2_floorplan.odb
+	$(ORFS) clean_place
+	$(ORFS) do-place
+	$(MAKE) --no-print-directory place-reports pictures
+
+# Placed timing in each sign-off mode at both corners
+SLOW_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ss_100C_1v60.lib \
+  $(foreach m,$(SRAM_MACROS),$(GDC_BUILD)/views/$(m)_TT_1p8V_25C.lib)
+FAST_LIBS = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__ff_n40C_1v95.lib \
+  $(foreach m,$(SRAM_MACROS),$(GDC_BUILD)/views/$(m)_TT_1p8V_25C.lib)
+
+.PHONY: place-reports
+place-reports:
+	for mode in func shift; do \
+	  PLACE_ODB=$(RESULTS)/3_place.odb MODE=$$mode MODE_SDC=$(GDC_ROOT)/constraints/gdc_$$mode.sdc \
+	  SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+	  PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd GDC_REPORTS=$(GDC_BUILD)/reports \
+	    openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(GDC_ROOT)/flow/lib/report_place.tcl \
+	    > $(GDC_BUILD)/logs/3_place_report_$$mode.log 2>&1 || exit 1; \
+	done
+	cat $(GDC_BUILD)/reports/3_place_slack_func.txt $(GDC_BUILD)/reports/3_place_slack_shift.txt
+
+# Placement and congestion pictures
+KIT_LEFS = $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+  $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+  $(foreach m,$(SRAM_MACROS),$(GDC_BUILD)/views/$(m).lef)
+
+.PHONY: pictures
+pictures:
+	PLACE_ODB=$(RESULTS)/3_place.odb PLACE_DEF=$(RESULTS)/3_place.def \
+	PLACE_RUDY=$(GDC_BUILD)/reports/3_place_rudy.txt \
+	  openroad -exit -no_init -no_splash $(GDC_ROOT)/flow/lib/place_export.tcl
+	klayout -zz -r scripts/place_pictures.py -rd def_file=$(RESULTS)/3_place.def \
+	  -rd rudy=$(GDC_BUILD)/reports/3_place_rudy.txt -rd out=$(GDC_BUILD)/reports \
+	  -rd lefs="$(KIT_LEFS)"
+
+.PHONY: synth floorplan place early
+synth: $(RESULTS)/1_synth.odb
+floorplan: $(RESULTS)/2_floorplan.odb
+place: $(RESULTS)/3_place.odb
+
+# Constraints and taps on the placed database
+early: place
+	signoff run signoff/gdc.toml --early $(RESULTS)/3_place.odb
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(GDC_BUILD)
+
+# Tests
+# The README's test command: model, vectors, bench, coverage, mutants and
+# the early constraint check on the placed design.
+.PHONY: test model-test vectors-check bench-test signoff-function
+test: model-test vectors-check signoff-function early
+
+model-test:
+	python3 -m pytest -q model/test_gdc_model.py
+
+vectors-check:
+	python3 tests/gen_vectors.py --check
+
+bench-test:
+	sh tests/run_bench.sh
+
+signoff-function:
+	signoff run signoff/gdc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+
+# Every result from a clean checkout
+.PHONY: signoff
+signoff: place
+	signoff run signoff/gdc.toml --out build/signoff/gdc

@@ -1,0 +1,2 @@
+# gdc ECO
+# No ECO is applied to the frozen design yet.

@@ -1,0 +1,13 @@
+====
+Runs
+====
+
+Each run that decided something has a record beside this table.
+WNS and hold are at ss (setup) and ff (hold) in func, in ns, with ideal
+clocks and wire estimates unless the stage says otherwise.
+
+=====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========
+Run    Commit       Stage      N_TAPS    WNS        TNS         Hold      Ovfl   DRC           Cells
+=====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========
+r01    8146827      placed     6         +0.273     0.000       +0.138    \-     \-            144,331
+=====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========
