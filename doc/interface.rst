@@ -115,8 +115,9 @@ Firmware write and engine update of one tap or Kalman word
 ----------------------------------------------------------
 
 The engine holds a lane from its first table read to its last table write of
-that lane's steps. A window access to u_taps or u_kstate for that lane waits
-until the hold ends. The two requests never interleave inside one word.
+that lane's steps. A window access to u_taps or u_kstate for that lane and
+the pass's update bin waits until the hold ends. Accesses to other bins are
+served at once. The two requests never interleave inside one word.
 
 * Window write served before the engine takes the lane: the engine reads
   the firmware's value and the valid flag it set, and builds its update on
@@ -131,7 +132,8 @@ until the hold ends. The two requests never interleave inside one word.
   a multi-word update and then uses a mix of old and new words. To update a
   bin as a whole, write it while ENABLE is 0, or while CTRL.ENG_HOLD is
   applied and no pass runs (STATUS.ENG_BUSY = 0 after the next event).
-* A lane hold lasts at most about 190 clk_core cycles (2.5 us at 75 MHz),
+* The longest window wait on a lane hold in the engine unit bench is 368
+  clk_core cycles (4.9 us at 75 MHz),
   inside the 512 hclk (10.24 us) window timeout, so the access waits and
   completes with OKAY.
 

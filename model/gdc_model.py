@@ -645,6 +645,7 @@ class Gdc:
         staged_taps = np.zeros((4, n_taps), dtype=np.int64)
         staged_nco = [None] * 4
         reference = None
+        shift = 0
         log = {"slot": slot, "u": update_bin, "c": current_bin, "frames": frames, "lanes": []}
         for lane in range(4):
             words = [int(self.hist[lane, slot * 32 + j]) for j in range(32)]
@@ -677,8 +678,9 @@ class Gdc:
                 self.s_last[lane] = drift
             self.peak[lane] = (phase, peak_lag)
 
-            # LMS step
-            shift = max(0, peak.bit_length() - 11)
+            # LMS step; the normalising shift comes from lane 0 for all lanes
+            if lane == 0:
+                shift = max(0, peak.bit_length() - 11)
             sine, cosine = sin_cos(bias)
             response = [saturate(((in_phase[lag] * cosine + quadrature[lag] * sine) >> 11) >> shift, 12)
                         for lag in range(16)]

@@ -439,3 +439,28 @@ def test_register_port():
 
 if __name__ == "__main__":
     sys.exit(pytest.main([__file__, "-v"]))
+
+
+def test_lms_shift_common_to_all_lanes():
+    print("LMS normalising shift from lane 0 for every lane")
+    # Equal amplitude; lane 2 at 45 degrees has pk 1.41 times lane 1's and
+    # one bit longer, so a shift per lane would halve lane 2's response
+    amplitude = 0.8 * 2 ** 20
+    phases = [0.0, 0.0, math.pi / 4, 0.0]
+    model = gm.Gdc()
+    slot = 3
+    for lane in range(4):
+        for lag in range(16):
+            shape = max(0.0, 1.0 - abs(lag - 5) / 2.0)
+            model.hist[lane, slot * 32 + 2 * lag] = int(round(amplitude * shape * math.cos(phases[lane])))
+            model.hist[lane, slot * 32 + 2 * lag + 1] = int(round(amplitude * shape * math.sin(phases[lane])))
+    peaks = [int(abs(model.hist[lane, slot * 32 + 10]) + abs(model.hist[lane, slot * 32 + 11])) for lane in range(4)]
+    assert peaks[2].bit_length() == peaks[1].bit_length() + 1
+    model.applied[gm.ADDR_CTRL] = gm.CTRL_ENABLE | gm.CTRL_KAL_EN | gm.CTRL_LMS_EN
+    model.applied[gm.ADDR_TEMP_BIN] = 0
+    model.applied[gm.ADDR_MU] = 4
+    model._pass(dict(slot=slot, bin=0, frames=64))
+    taps_1 = model.read_taps(1, 0)
+    taps_2 = model.read_taps(2, 0)
+    print("lane 1 taps %s, lane 2 taps %s" % (taps_1, taps_2))
+    assert max(abs(a - b) for a, b in zip(taps_1, taps_2)) < 100

@@ -99,7 +99,10 @@ module gdc_engine #(
     STATE_LMS,
     STATE_TAPS_WRITE,
     STATE_RELOAD,
-    STATE_RELOAD_WAIT
+    STATE_RELOAD_WAIT,
+    STATE_RELOAD_LOW,
+    STATE_RELOAD_HIGH,
+    STATE_RELOAD_APPLY
   } state_t;
 
   // Signals used across sections
@@ -134,7 +137,7 @@ module gdc_engine #(
   assign pass_request = epoch_event && cfg_enable && !closed_dirty;
   assign pass_blocked = busy_q || staged_ready_q || cfg_eng_hold;
   assign pass_start   = pass_request && !pass_blocked;
-  assign pass_end     = (state_q == STATE_RELOAD_WAIT) && product_valid_q && (lane_q == 2'd3);
+  assign pass_end     = (state_q == STATE_RELOAD_APPLY) && (lane_q == 2'd3);
 
   // Engine datapath clock
   logic engine_clk;
@@ -163,40 +166,52 @@ module gdc_engine #(
   logic signed [17:0] operand_b_q;
   logic [5:0]         operand_tag_q;
   logic               operand_valid_q;
-  logic signed [42:0] partial_low_q;
-  logic signed [36:0] partial_high_q;
+  logic signed [39:0] partial_low_q;
+  logic signed [39:0] partial_middle_q;
+  logic signed [38:0] partial_high_q;
   logic [5:0]         partial_tag_q;
   logic               partial_valid_q;
+  logic signed [45:0] sum_low_q;
+  logic signed [38:0] sum_high_q;
+  logic [5:0]         sum_tag_q;
+  logic               sum_valid_q;
 
   assign reload_mul_valid = (state_q == STATE_RELOAD);
   assign reload_mul_a     = 33'($signed(nco_drift_source_q));
   assign reload_mul_b     = {2'b00, length_q};
 
+  // Three 6-bit slices of b, then two adds, so no stage holds a full product
   always_ff @(posedge engine_clk) begin
-    operand_a_q    <= (kalman_mul_valid ? kalman_mul_a : 33'd0)
-                    | (lms_mul_valid ? lms_mul_a : 33'd0)
-                    | (reload_mul_valid ? reload_mul_a : 33'd0);
-    operand_b_q    <= (kalman_mul_valid ? kalman_mul_b : 18'd0)
-                    | (lms_mul_valid ? lms_mul_b : 18'd0)
-                    | (reload_mul_valid ? reload_mul_b : 18'd0);
-    operand_tag_q  <= (kalman_mul_valid ? kalman_mul_tag : 6'd0)
-                    | (lms_mul_valid ? lms_mul_tag : 6'd0);
-    partial_low_q  <= operand_a_q * $signed({1'b0, operand_b_q[8:0]});
-    partial_high_q <= operand_a_q * $signed(operand_b_q[17:9]);
-    partial_tag_q  <= operand_tag_q;
-    product_q      <= (46'(partial_high_q) <<< 9) + 46'(partial_low_q);
-    product_tag_q  <= partial_tag_q;
+    operand_a_q      <= (kalman_mul_valid ? kalman_mul_a : 33'd0)
+                      | (lms_mul_valid ? lms_mul_a : 33'd0)
+                      | (reload_mul_valid ? reload_mul_a : 33'd0);
+    operand_b_q      <= (kalman_mul_valid ? kalman_mul_b : 18'd0)
+                      | (lms_mul_valid ? lms_mul_b : 18'd0)
+                      | (reload_mul_valid ? reload_mul_b : 18'd0);
+    operand_tag_q    <= (kalman_mul_valid ? kalman_mul_tag : 6'd0)
+                      | (lms_mul_valid ? lms_mul_tag : 6'd0);
+    partial_low_q    <= operand_a_q * $signed({1'b0, operand_b_q[5:0]});
+    partial_middle_q <= operand_a_q * $signed({1'b0, operand_b_q[11:6]});
+    partial_high_q   <= operand_a_q * $signed(operand_b_q[17:12]);
+    partial_tag_q    <= operand_tag_q;
+    sum_low_q        <= (46'(partial_middle_q) <<< 6) + 46'(partial_low_q);
+    sum_high_q       <= partial_high_q;
+    sum_tag_q        <= partial_tag_q;
+    product_q        <= (46'(sum_high_q) <<< 12) + sum_low_q;
+    product_tag_q    <= sum_tag_q;
   end
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_valid_q <= 1'b0;
       partial_valid_q <= 1'b0;
+      sum_valid_q     <= 1'b0;
       product_valid_q <= 1'b0;
     end else begin
       operand_valid_q <= kalman_mul_valid || lms_mul_valid || reload_mul_valid;
       partial_valid_q <= operand_valid_q;
-      product_valid_q <= partial_valid_q;
+      sum_valid_q     <= partial_valid_q;
+      product_valid_q <= sum_valid_q;
     end
   end
 
@@ -359,8 +374,9 @@ module gdc_engine #(
 
   // Window service
   // A window access waits while the engine holds the lane and update bin
-  // that it addresses, so the engine's read-modify-write of a bin is never
-  // split. Other bins of the held lane are served at once.
+  // that it addresses, from the lane's first table read to its last table
+  // write, so the engine's read-modify-write of a bin is never split. Other
+  // bins of the held lane are served at once.
   logic       taps_hold_q;
   logic       kstate_hold_q;
   logic       window_pending_q;
@@ -638,10 +654,26 @@ module gdc_engine #(
   assign stat_peak3 = peak_q[3];
 
   // NCO reload: b' + s'T + (s'T >>> 1), drift s' >>> 6
-  logic [23:0] reload_value;
+  logic [23:0] reload_span_q;
+  logic [23:0] reload_value_q;
+  logic        reload_carry_q;
+  logic [12:0] reload_low;
   logic [23:0] drift_value;
 
-  assign reload_value = nco_bias_source_q + product_q[23:0] + product_q[24:1];
+  assign reload_low = {1'b0, nco_bias_source_q[11:0]} + {1'b0, reload_span_q[11:0]};
+
+  always_ff @(posedge engine_clk) begin
+    if (state_q == STATE_RELOAD_WAIT && product_valid_q) begin
+      reload_span_q <= product_q[23:0] + product_q[24:1];
+    end
+    if (state_q == STATE_RELOAD_LOW) begin
+      reload_value_q[11:0] <= reload_low[11:0];
+      reload_carry_q       <= reload_low[12];
+    end
+    if (state_q == STATE_RELOAD_HIGH) begin
+      reload_value_q[23:12] <= nco_bias_source_q[23:12] + reload_span_q[23:12] + {11'd0, reload_carry_q};
+    end
+  end
   assign drift_value  = 24'($signed(nco_drift_source_q) >>> 6);
 
   // Staged banks, one gated bank per lane
@@ -659,7 +691,7 @@ module gdc_engine #(
 
     assign stage_taps_word[lane] = (lane_q == 2'(lane)) && use_taps_current_q && taps_response_current;
     assign stage_taps_all[lane]  = (lane_q == 2'(lane)) && (state_q == STATE_RELOAD) && !use_taps_current_q;
-    assign stage_nco[lane]       = (lane_q == 2'(lane)) && (state_q == STATE_RELOAD_WAIT) && product_valid_q;
+    assign stage_nco[lane]       = (lane_q == 2'(lane)) && (state_q == STATE_RELOAD_APPLY);
     assign stage_enable[lane]    = stage_taps_word[lane] || stage_taps_all[lane] || stage_nco[lane];
 
     gdc_clock_gate u_stage_clock_gate (
@@ -689,7 +721,7 @@ module gdc_engine #(
         if (stage_nco[lane]) begin
           load_q <= kal_en_q;
           if (kal_en_q) begin
-            reload_q <= reload_value;
+            reload_q <= reload_value_q;
             drift_q  <= drift_value;
           end
         end
@@ -748,6 +780,7 @@ module gdc_engine #(
           step_q <= 3'd0;
           if (kalman_peak_done) begin
             kstate_hold_q <= 1'b1;
+            taps_hold_q   <= 1'b1;
             state_q       <= STATE_KSTATE_READ;
           end
         end
@@ -768,16 +801,14 @@ module gdc_engine #(
             if (kal_en_q) begin
               state_q <= STATE_KSTATE_WRITE;
             end else begin
-              kstate_hold_q <= 1'b0;
-              state_q       <= STATE_LMS_START;
+              state_q <= STATE_LMS_START;
             end
           end
         end
         STATE_KSTATE_WRITE: begin
           step_q <= step_q + 3'd1;
           if (step_q == 3'd1) begin
-            kstate_hold_q <= 1'b0;
-            state_q       <= STATE_LMS_START;
+            state_q <= STATE_LMS_START;
           end
         end
         STATE_LMS_START: begin
@@ -812,16 +843,18 @@ module gdc_engine #(
             if (lms_update_enable) begin
               state_q <= STATE_TAPS_WRITE;
             end else begin
-              taps_hold_q <= 1'b0;
-              state_q     <= STATE_RELOAD;
+              taps_hold_q   <= 1'b0;
+              kstate_hold_q <= 1'b0;
+              state_q       <= STATE_RELOAD;
             end
           end
         end
         STATE_TAPS_WRITE: begin
           step_q <= step_q + 3'd1;
           if (step_q == 3'd3) begin
-            taps_hold_q <= 1'b0;
-            state_q     <= STATE_RELOAD;
+            taps_hold_q   <= 1'b0;
+            kstate_hold_q <= 1'b0;
+            state_q       <= STATE_RELOAD;
           end
         end
         STATE_RELOAD: begin
@@ -829,14 +862,23 @@ module gdc_engine #(
         end
         STATE_RELOAD_WAIT: begin
           if (product_valid_q) begin
-            lane_q <= lane_q + 2'd1;
-            if (lane_q == 2'd3) begin
-              busy_q         <= 1'b0;
-              staged_ready_q <= 1'b1;
-              state_q        <= STATE_IDLE;
-            end else begin
-              state_q <= STATE_LANE;
-            end
+            state_q <= STATE_RELOAD_LOW;
+          end
+        end
+        STATE_RELOAD_LOW: begin
+          state_q <= STATE_RELOAD_HIGH;
+        end
+        STATE_RELOAD_HIGH: begin
+          state_q <= STATE_RELOAD_APPLY;
+        end
+        STATE_RELOAD_APPLY: begin
+          lane_q <= lane_q + 2'd1;
+          if (lane_q == 2'd3) begin
+            busy_q         <= 1'b0;
+            staged_ready_q <= 1'b1;
+            state_q        <= STATE_IDLE;
+          end else begin
+            state_q <= STATE_LANE;
           end
         end
         default: begin

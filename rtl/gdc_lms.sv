@@ -44,6 +44,7 @@ module gdc_lms #(
 );
 
   localparam int CENTER = N_TAPS / 2;
+  localparam int TAP_BITS = $clog2(N_TAPS);
 
   typedef enum logic [3:0] {
     STATE_IDLE,
@@ -365,7 +366,9 @@ module gdc_lms #(
     end
   end
 
-  // Normalisation shift, 11 + max(0, bitlen(pk) - 11)
+  // Normalisation shift, 11 + max(0, bitlen(pk) - 11), from lane 0's peak
+  // Every lane of a pass uses the reference lane's shift, so lanes of equal
+  // strength get equal scale whatever their line phase.
   logic [5:0] shift_q;
   logic [5:0] bit_length;
 
@@ -379,7 +382,7 @@ module gdc_lms #(
   end
 
   always_ff @(posedge clk) begin
-    if (state_q == STATE_SELECT) begin
+    if (state_q == STATE_SELECT && lane_zero) begin
       shift_q <= (bit_length > 6'd11) ? bit_length : 6'd11;
     end
   end
@@ -420,7 +423,7 @@ module gdc_lms #(
       end
       STATE_FILTER: begin
         mul_valid = 1'b1;
-        mul_a     = 33'(tap_q[tap_index_q[2:0]]);
+        mul_a     = 33'(tap_q[tap_index_q[TAP_BITS-1:0]]);
         mul_b     = 18'(response_q[difference]);
         mul_tag   = {tap_index_q == 4'd0, filter_last, lag_q};
       end
@@ -443,10 +446,17 @@ module gdc_lms #(
 
   assign accumulator_next = (product_tag[5] ? 46'sd0 : accumulator_q) + $signed(product);
 
+  // Target t[l] of the sum in flight, looked up a cycle ahead
+  logic [3:0]         product_reference_index;
+  logic signed [16:0] target_q;
+
+  assign product_reference_index = product_tag[3:0] - 4'(CENTER);
+
   always_ff @(posedge clk) begin
     if (product_valid) begin
       accumulator_q <= accumulator_next;
       sum_index_q   <= product_tag[3:0];
+      target_q      <= (product_tag[3:0] >= 4'(CENTER)) ? 17'(reference_q[product_reference_index]) : 17'sd0;
     end
   end
 
@@ -475,13 +485,9 @@ module gdc_lms #(
   end
 
   // Error: t[l] - (y >>> 14)
-  logic signed [16:0] target;
   logic signed [16:0] filter_output;
-  logic [3:0]         reference_index;
 
-  assign reference_index = sum_index_q - 4'(CENTER);
-  assign target          = (sum_index_q >= 4'(CENTER)) ? 17'(reference_q[reference_index]) : 17'sd0;
-  assign filter_output   = 17'(accumulator_q >>> 14);
+  assign filter_output = 17'(accumulator_q >>> 14);
 
   // Gradient step g >>> MU, then sat16(h + step)
   logic signed [33:0] step_q;
@@ -490,7 +496,7 @@ module gdc_lms #(
   logic signed [33:0] tap_sum;
   logic signed [15:0] tap_new;
 
-  assign tap_sum = 34'(tap_q[step_index_q[2:0]]) + step_q;
+  assign tap_sum = 34'(tap_q[step_index_q[TAP_BITS-1:0]]) + step_q;
 
   always_comb begin
     if (tap_sum > 34'sd32767) begin
@@ -522,15 +528,33 @@ module gdc_lms #(
   assign in_filter   = (state_q == STATE_FILTER) || (phase_filter_q && state_q == STATE_GRADIENT);
   assign in_gradient = ((state_q == STATE_GRADIENT) && !phase_filter_q) || (state_q == STATE_GRADIENT_DRAIN);
 
+  // Response registered before its write, away from the shifter
+  logic signed [11:0] response_value_q;
+  logic [3:0]         response_index_q;
+  logic               response_valid_q;
+
   always_ff @(posedge clk) begin
-    if (sum_valid_q && in_derotate) begin
-      response_q[sum_index_q] <= response_value;
+    response_value_q <= response_value;
+    response_index_q <= sum_index_q;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      response_valid_q <= 1'b0;
+    end else begin
+      response_valid_q <= sum_valid_q && in_derotate;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (response_valid_q) begin
+      response_q[response_index_q] <= response_value_q;
       if (lane_zero) begin
-        reference_q[sum_index_q] <= response_value;
+        reference_q[response_index_q] <= response_value_q;
       end
     end
     if (sum_valid_q && in_filter) begin
-      error_q[sum_index_q] <= target - filter_output;
+      error_q[sum_index_q] <= target_q - filter_output;
     end
     if (sum_valid_q && in_gradient) begin
       step_q       <= 34'(accumulator_q >>> mu);
@@ -561,7 +585,7 @@ module gdc_lms #(
       end
     end
     if (step_valid_q) begin
-      tap_q[step_index_q[2:0]] <= tap_new;
+      tap_q[step_index_q[TAP_BITS-1:0]] <= tap_new;
     end
   end
 

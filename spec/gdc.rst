@@ -481,7 +481,7 @@ The de-rotation by b makes the taps see the lane's response and not its line
 phase, so the lane keeps its gain at any line phase.
 
 The normalising shift sh is computed once per pass, from the peak magnitude
-pk of lane 0 (the reference lane), and every lane uses it. pk = |I| + |Q|
+pk of lane 0 (the reference lane), and every lane uses it. pk = abs(I) + abs(Q)
 varies by up to a factor of 1.41 with the line phase, so a shift taken from
 each lane's own pk could differ by one between lanes of equal amplitude, and
 the LMS would then fit a gain off by a factor of 2. With the common shift,
@@ -579,8 +579,9 @@ These rules answer the second review of the plan.
 2. Table ports. u_taps and u_kstate use port 0 only. An AHB window access
    to u_taps or u_kstate waits while the engine holds the lane it addresses,
    from the lane's first table read to its last table write. The wait is
-   bounded by the pass length. The longest lane hold is about 190 clk_core
-   cycles (2.5 us at 75 MHz), well inside the 512 hclk (10.24 us) window
+   bounded by the pass length. The longest window wait on a lane hold in
+   the engine unit bench is 368 clk_core cycles (4.9 us at 75 MHz),
+   inside the 512 hclk (10.24 us) window
    timeout, so a table access during a pass waits and completes while
    clk_core runs.
 3. Resets. The hclk domain is reset directly by hresetn. Only the core

@@ -1991,6 +1991,11 @@ module gdc_tb;
       end
     join_none
 
+    // Power-up with hresetn high for 8 clk_core cycles, so that the first
+    // reset asserts every reset net from its released level whatever the
+    // registers held at the start
+    repeat (8) @(posedge core_clk);
+
     case (test_name)
       "workload":  begin watchdog_ns = 40_000_000; fork watchdog(); join_none test_case("workload", 1); end
       "phase90":   begin watchdog_ns = 40_000_000; fork watchdog(); join_none test_case("phase90", 0); end
