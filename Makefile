@@ -147,3 +147,23 @@ signoff-function:
 .PHONY: signoff
 signoff: place
 	signoff run signoff/gdc.toml --out build/signoff/gdc
+
+# Floorplan and scan check
+# The fault target flips u_kstate in memory and passes only if the check
+# then fails on that macro's orientation.
+FLOORPLAN_CHECK_ODB ?= $(RESULTS)/3_place.odb
+FLOORPLAN_CHECK = FLOORPLAN_CHECK_ODB=$(FLOORPLAN_CHECK_ODB) SYNTH_ODB=$(RESULTS)/1_synth.odb \
+  CORE_AREA_MK=$(GDC_BUILD)/core_area.mk \
+  openroad -exit -no_init -no_splash $(GDC_ROOT)/flow/lib/check_floorplan.tcl
+
+.PHONY: floorplan-check floorplan-check-fault
+floorplan-check:
+	$(FLOORPLAN_CHECK)
+
+floorplan-check-fault:
+	@output=$$(FLOORPLAN_CHECK_FAULT=flip $(FLOORPLAN_CHECK) 2>&1); status=$$?; \
+	printf '%s\n' "$$output"; \
+	if [ $$status -ne 1 ]; then echo "floorplan-check-fault: check exited $$status on a flipped u_kstate, not 1"; exit 1; fi; \
+	if ! printf '%s\n' "$$output" | grep -q '^FLOORPLAN CHECK FAIL: u_kstate orientation R0'; then \
+	  echo "floorplan-check-fault: check failed, but not on the flipped u_kstate"; exit 1; fi; \
+	echo "floorplan-check-fault: check failed on the flipped u_kstate, as it must"

@@ -11,7 +11,8 @@ six more cases (R-1 to R-6). State is one of:
 * failing: the named test runs and fails,
 * open: the stage that shows it has not been reached.
 
-Results are from the bench runs named in the README (Verification).
+Bench results are from signoff's bench check at commit 3023667 (17 of 17
+items pass). Floorplan and placement results are from run r02.
 
 Plan review
 ===========
@@ -20,7 +21,7 @@ Plan review
 Item   Severity  Failing case                                    Fix as built                                    Test or run                          State
 =====  ========  ==============================================  ==============================================  ===================================  =======
 DR-1   high      Real taps fitted to a lane-independent          The LMS de-rotates the 16 lags by the lane's    bench ``phase90``; model test        shown
-                 reference converge to cos(theta) times the      Kalman bias, after the lane's Kalman step.      of the gain at 90 and 180 degrees   
+                 reference converge to cos(theta) times the      Kalman bias, after the lane's Kalman step.      of the gain at 90 and 180 degrees
                  optimum: zero gain at 90 degrees.
 DR-2   high      The rotator removes the drift twice and the     Each Kalman result reloads the NCO with the     bench ``drift``; model test          shown
                  residual steps at every epoch.                  predicted bias at the apply boundary; the       of the drift residual
@@ -42,14 +43,14 @@ DR-8   medium    No minimum epoch length.                        EPOCH_LEN clamp
                                                                  counted.
 DR-9   high      In shift one tclk spans two unbalanced trees.   Clock muxes side by side near the die centre;   signoff timing in shift; project     open
                                                                  both trees to one insertion target.             skew script
-DR-10  high      The macro rows did not fit the 48% core.        25 um edge and 40 um inner channels; core       floorplan run                        see README
+DR-10  high      The macro rows did not fit the 48% core.        25 um edge and 40 um inner channels; core       r02 and ``make floorplan-check``     shown
                                                                  recomputed from the synthesised area.
-DR-11  high      Ripple adders miss the period.                  Parallel-prefix adders, carry-save FIR,         placed timing at ss                  see README
+DR-11  high      Ripple adders miss the period.                  Parallel-prefix adders, carry-save FIR,         placed timing at ss, r02             failing
                                                                  pipelined engines.
 DR-12  medium    Insertion delay at its 3.5 ns limit.            Tree target 3.0 ns, muxes near the centre.      insertion-delay script after CTS     open
 DR-13  medium    One column of skew offsets cannot hold at       ss, tt and ff columns from one tree.            schedule script on the routed        open
                  every corner.                                                                                   database
-DR-14  medium    The placement gate planned a missed clock.      Trial gate -0.67 ns; 0 ns before the first      placed timing report at ss           see README
+DR-14  medium    The placement gate planned a missed clock.      Trial gate -0.67 ns; 0 ns before the first      placed timing report at ss, r02      failing
                                                                  tree.
 =====  ========  ==============================================  ==============================================  ===================================  =======
 
@@ -62,7 +63,7 @@ Item   Severity  Failing case                                    Fix as built   
 R-1    high      The first use of a bin runs on undefined        Valid flags per lane and bin, cleared by        bench ``bin_change`` (a never-used   shown
                  memory and on another bin's covariance.         reset; first use seeds from the lane's last     bin); model test of first use
                                                                  state and restarts the Kalman count.
-R-2    high      A window write to a tap or Kalman word between  u_taps and u_kstate use port 0 only; a window   bench ``collide``                    failing
+R-2    high      A window write to a tap or Kalman word between  u_taps and u_kstate use port 0 only; a window   bench ``collide``                    shown
                  the engine's read and write-back is lost.       access waits while the engine holds the lane.
 R-3    high      A write in the first hclk cycle after reset is  The hclk domain is reset directly by hresetn;   bench ``ahb`` and ``reset``          shown
                  accepted and dropped.                           only the core domain has a synchroniser.

@@ -10,4 +10,5 @@ clocks and wire estimates unless the stage says otherwise.
 Run    Commit       Stage      N_TAPS    WNS        TNS         Hold      Ovfl   DRC           Cells
 =====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========
 r01    8146827      placed     6         +0.273     0.000       +0.138    \-     \-            144,331
+r02    3023667      placed     4         -0.135     -0.231      -0.045    \-     \-             75,443
 =====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========

@@ -51,6 +51,9 @@ foreach corner {slow fast} {
     -fields {slew cap fanout} > $report_dir/3_place_${mode}_setup_$corner.rpt
   report_checks -path_delay min -corner $corner -group_path_count 5 > $report_dir/3_place_${mode}_hold_$corner.rpt
   report_tns -digits 3 > $report_dir/3_place_${mode}_tns_$corner.rpt
+  # Ten worst setup endpoints of each clock
+  report_checks -path_delay max -corner $corner -group_path_count 10 -endpoint_path_count 1 \
+    -format end > $report_dir/3_place_${mode}_worst10_$corner.rpt
 }
 
 # Count placed instances as sign-off does

@@ -1,0 +1,135 @@
+# gdc: line-bias and group-delay calibrator
+
+gdc measures a pseudo-noise pilot on the four RF paths of a four-antenna
+GNSS heading receiver and removes the paths' relative group delay and
+carrier phase before the tracking channels. It takes four lanes of 4-bit
+I/Q at one sample per cycle and returns four lanes of corrected 8-bit I/Q
+8 cycles later. Per lane it has a 16-sample delay line, an N_TAPS real FIR
+and a 24-bit NCO rotator, and a 16-lag correlator that accumulates each
+epoch into a history SRAM. A shared Kalman engine (bias, drift) and a
+shared LMS engine update the NCOs and the taps per temperature bin, from
+tables in two more SRAMs. Firmware uses an AHB-Lite slave on hclk.
+
+The block is flat, in sky130hd, at 75 MHz (clk_core, 13.333 ns) at
+ss_100C_1v60, with six kit SRAM macros, three clocks (clk_core, hclk,
+tclk) and two modes (func, shift).
+
+![Placement of run r02](runs/r02/place.png)
+
+The block is not signed off. It has been taken through global placement
+(run r02); the clock tree, routing and GDS are not built yet.
+
+## Targets and results
+
+Figures are from commit 3023667: signoff's bench and coverage checks, and
+run r02 (placement of that commit's design files; `runs/r02.rst`).
+
+| Target | Requirement | Measured | Where | State |
+|---|---|---|---|---|
+| Throughput | 4 complex samples per clk_core cycle | 4.0 (`FIGURE samples_per_cycle`, workload run) | signoff bench, 3023667 | met |
+| Bench | every run passes on RTL | 17 of 17 items | signoff bench, 3023667 | met |
+| Coverage | 90% lines and branches | see signoff/pending | signoff coverage | open |
+| Mutants | 26 of 30, 14 of 20 control | see signoff/pending | signoff mutants | open |
+| Setup at placement, ss, func | trial gate -0.67 ns; 0 ns before CTS | clk_core -0.135 ns (TNS -0.231 ns), hclk +4.645 ns | r02 | trial gate met; CTS gate open |
+| Setup at placement, ss, shift | - | tclk +16.144 ns | r02 | - |
+| Hold | met at ss and ff after repair | -0.048 ns ss, -0.045 ns ff (ideal clocks, before hold repair) | r02 | open |
+| Utilization at the floorplan | 48% (synthesised cells plus macros over core) | 48.02% | r02, `make floorplan-check` | met |
+| Placed instances | about 39,000 (estimate) | 75,443 (N_TAPS = 4) | r02 | see Sizing |
+| Insertion delay | at most 3.5 ns | not built | - | open |
+| Skew among unscheduled flops | at most 0.6 ns | not built | - | open |
+| Skew schedule | offsets within 2.0 ns, routed within 200 ps | not built | - | open |
+| Hold buffers | under 8% of cell area | not built | - | open |
+| Static IR drop | 3% per rail, 10 mW per SRAM | not run | - | open |
+| Scan chains | 8, balanced within 10% | scan flops swapped in (every flop); chains not stitched | r02 | open |
+
+## Sizing and outline
+
+N_TAPS (taps per lane, range 4 to 7) sets most of the variable size. Cells
+after synthesis, with the flow's settings (ABC speed script), at commit
+3024c00:
+
+| N_TAPS | Synthesised cells |
+|---|---|
+| 4 | 66,283 |
+| 5 | 68,247 |
+| 6 | 70,279 |
+| 7 | 73,131 |
+
+N_TAPS = 4 is nearest the planned 39,000 placed instances and is the
+default. The fixed part (correlators, history control, engines, register
+port) is larger than the plan's estimate: the count stays above 39,000 at
+every N_TAPS. At commit 3023667 synthesis gives 67,345 cells
+(677,112 um2) and placement 75,443 instances.
+
+The core follows from 48% utilization by the plan's definition:
+(677,112 um2 of cells + 1,613,405 um2 of macros) / 0.48 = 4.77 mm2.
+
+| | Width | Height | Area |
+|---|---|---|---|
+| Core | 2,395.68 um | 1,991.04 um | 4.770 mm2 |
+| Die | 2,415.92 um | 2,012.80 um | 4.863 mm2 |
+
+The core is wider than 2,200 um, so u_taps stays in the south row.
+
+## Building and testing
+
+You need these tools, as installed on the project's machines:
+
+- `signoff` (the sign-off command; version 1.6d was used),
+- OpenROAD flow scripts in `$FLOW_HOME`, with OpenROAD and KLayout,
+- Yosys with the slang frontend built in,
+- Verilator 5,
+- Python 3 with numpy and pytest,
+- the sky130A kit in `$PDK_ROOT`, with its SRAM macros.
+
+| Command | What it does |
+|---|---|
+| `make test` | The test command: model tests, a check that the committed vectors equal a fresh generation, `signoff run --only lock,design,bench,coverage,mutants`, then the flow through placement and `signoff run --early` on the placed database |
+| `make place` | Synthesis, floorplan, placement, reports and pictures into `build/gdc/` |
+| `make early` | `signoff run signoff/gdc.toml --early` on the placed database |
+| `make floorplan-check` | The project's check of utilization, macro rows, channels, pin sides, layers and scan flops |
+| `make signoff` | The flow as far as it is built, then a whole `signoff run` |
+| `sh tests/run_bench.sh [test ...]` | The bench's twelve runs with Verilator, outside signoff |
+
+`.ci/run` installs the Python packages into a virtual environment and
+calls `make test`.
+
+`build/` holds every result. Each flow stage reruns only when the hash of
+its inputs changes.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `spec/` | The specification (ports, clocks, resets, registers, memories, arithmetic, latencies) |
+| `doc/` | Interface rules where requests meet (`interface.rst`), design review table (`design_review.rst`) |
+| `rtl/` | SystemVerilog, one module per file |
+| `model/` | Bit-exact Python model and its tests |
+| `tb/`, `tests/` | Self-checking bench, vector generator and vectors, unit benches |
+| `constraints/` | SDC for func, shift and the flow |
+| `flow/` | Flow library (`flow/lib/`) and the block's setup, floorplan, grid and clock files (`flow/gdc/`) |
+| `signoff/` | Sign-off configuration, the locked limits, pending items |
+| `runs/` | Run table and records, with pictures and report excerpts |
+
+## Closed and open
+
+Closed:
+
+- Specification, interface rules and review table, including the six cases
+  of the second reading (R-1 to R-6).
+- Bit-exact model with 20 tests; six vector cases.
+- Full RTL at N_TAPS = 4; bench of twelve runs, all passing under signoff.
+- Constraints for func and shift; flow through placement with the planned
+  floorplan; placed setup within the trial gate.
+
+Open, and why:
+
+- Placed setup at ss is -0.135 ns on the engine multiplier's first stage,
+  where each operand bit drives 18 partial-product gates through a chain of
+  four buffers. The gate before the first clock tree is 0 ns.
+- Coverage and mutant figures: see `signoff/pending`.
+- The placed count is about twice the plan's estimate (see Sizing).
+- Clock trees, scan stitching, routing, GDS, power, IR drop and the whole
+  sign-off run are not done yet.
+- `make lvs` of the kit flow does not work as installed; LVS is left to
+  `signoff`.
