@@ -5,8 +5,8 @@ gdc interface
 This is what you see at the ports and registers of gdc, with enough detail
 to verify the block from outside. Where two requests meet on one address or
 resource, the outcome is given, or it is stated that the order is free. The
-arithmetic behind every value is in the specification (``spec/gdc.rst``)
-and in the reference model (``model/gdc_model.py``).
+arithmetic behind every value is in the specification (gdc: line-bias and
+group-delay calibrator) and in the reference model (``model/gdc_model.py``).
 
 Sample stream
 =============

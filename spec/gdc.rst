@@ -34,7 +34,7 @@ epoch interrupt.
 This document is the specification. The exact arithmetic is also given by the
 reference model, ``model/gdc_model.py``, which is bit-exact at sample level.
 Everything seen at the ports and registers, including the outcome of
-colliding requests, is in the interface description (``doc/interface.rst``).
+colliding requests, is in the interface description (gdc interface).
 Sizes, clocks and the floorplan follow the architecture plan. Targets are the
 requirements' (Jabugo-GDC: block implementation specification, Targets).
 
