@@ -149,7 +149,7 @@ module gdc_engine #(
     .gated_clock (engine_clk)
   );
 
-  // Shared multiplier, operands registered, two half products, sum
+  // Shared multiplier, five stages from request to product
   logic               kalman_mul_valid;
   logic [32:0]        kalman_mul_a;
   logic [17:0]        kalman_mul_b;
@@ -166,52 +166,138 @@ module gdc_engine #(
   logic signed [17:0] operand_b_q;
   logic [5:0]         operand_tag_q;
   logic               operand_valid_q;
-  logic signed [39:0] partial_low_q;
-  logic signed [39:0] partial_middle_q;
-  logic signed [38:0] partial_high_q;
-  logic [5:0]         partial_tag_q;
-  logic               partial_valid_q;
-  logic signed [45:0] sum_low_q;
-  logic signed [38:0] sum_high_q;
-  logic [5:0]         sum_tag_q;
-  logic               sum_valid_q;
+  logic [45:0]        slice_low_sum_q;
+  logic [45:0]        slice_low_carry_q;
+  logic [39:0]        slice_middle_sum_q;
+  logic [39:0]        slice_middle_carry_q;
+  logic [33:0]        slice_high_sum_q;
+  logic [33:0]        slice_high_carry_q;
+  logic [5:0]         slice_tag_q;
+  logic               slice_valid_q;
+  logic [45:0]        total_sum_q;
+  logic [45:0]        total_carry_q;
+  logic [5:0]         total_tag_q;
+  logic               total_valid_q;
+  logic [22:0]        half_low_q;
+  logic               half_carry_q;
+  logic [22:0]        half_high_q;
+  logic [5:0]         half_tag_q;
+  logic               half_valid_q;
 
   assign reload_mul_valid = (state_q == STATE_RELOAD);
   assign reload_mul_a     = 33'($signed(nco_drift_source_q));
   assign reload_mul_b     = {2'b00, length_q};
 
-  // Three 6-bit slices of b, then two adds, so no stage holds a full product
+  // Full-adder row: sum and carry of three vectors
+  function automatic logic [45:0] compress_sum(input logic [45:0] x, input logic [45:0] y, input logic [45:0] z);
+    return x ^ y ^ z;
+  endfunction
+
+  function automatic logic [45:0] compress_carry(input logic [45:0] x, input logic [45:0] y, input logic [45:0] z);
+    return ((x & y) | (x & z) | (y & z)) << 1;
+  endfunction
+
+  // Carry-save pair {carry, sum} of a times a 6-bit slice of b, modulo 2^46.
+  // With negative_top the slice is signed: its top row is inverted and the
+  // +1 of the negation enters at bit 0 of the carry, which is otherwise 0.
+  function automatic logic [91:0] slice_product(input logic signed [32:0] a, input logic [5:0] b,
+                                                input logic negative_top);
+    logic [5:0][45:0] row;
+    logic [45:0]      sum_first;
+    logic [45:0]      carry_first;
+    logic [45:0]      sum_second;
+    logic [45:0]      carry_second;
+    logic [45:0]      sum_third;
+    logic [45:0]      carry_third;
+    logic [45:0]      sum_last;
+    logic [45:0]      carry_last;
+    for (int j = 0; j < 6; j++) begin
+      row[j] = b[j] ? (46'(a) << j) : 46'd0;
+    end
+    if (negative_top) begin
+      row[5] = b[5] ? ~(46'(a) << 5) : 46'd0;
+    end
+    sum_first    = compress_sum(row[0], row[1], row[2]);
+    carry_first  = compress_carry(row[0], row[1], row[2]);
+    sum_second   = compress_sum(row[3], row[4], row[5]);
+    carry_second = compress_carry(row[3], row[4], row[5]);
+    sum_third    = compress_sum(sum_first, carry_first, sum_second);
+    carry_third  = compress_carry(sum_first, carry_first, sum_second);
+    sum_last     = compress_sum(sum_third, carry_third, carry_second);
+    carry_last   = compress_carry(sum_third, carry_third, carry_second);
+    carry_last[0] = negative_top && b[5];
+    return {carry_last, sum_last};
+  endfunction
+
+  // Six slice vectors to one carry-save pair, weights 1, 2^6 and 2^12
+  logic [91:0] slice_low;
+  // Bits that a slice's weight shifts past bit 45 are dropped
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [91:0] slice_middle;
+  logic [91:0] slice_high;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic [45:0] merge_sum_first;
+  logic [45:0] merge_carry_first;
+  logic [45:0] merge_sum_second;
+  logic [45:0] merge_carry_second;
+  logic [45:0] merge_sum_third;
+  logic [45:0] merge_carry_third;
+  logic [23:0] half_low;
+
+  assign slice_low    = slice_product(operand_a_q, operand_b_q[5:0], 1'b0);
+  assign slice_middle = slice_product(operand_a_q, operand_b_q[11:6], 1'b0);
+  assign slice_high   = slice_product(operand_a_q, operand_b_q[17:12], 1'b1);
+
+  assign merge_sum_first    = compress_sum(slice_low_sum_q, slice_low_carry_q, {slice_middle_sum_q, 6'd0});
+  assign merge_carry_first  = compress_carry(slice_low_sum_q, slice_low_carry_q, {slice_middle_sum_q, 6'd0});
+  assign merge_sum_second   = compress_sum({slice_middle_carry_q, 6'd0}, {slice_high_sum_q, 12'd0}, {slice_high_carry_q, 12'd0});
+  assign merge_carry_second = compress_carry({slice_middle_carry_q, 6'd0}, {slice_high_sum_q, 12'd0}, {slice_high_carry_q, 12'd0});
+  assign merge_sum_third    = compress_sum(merge_sum_first, merge_carry_first, merge_sum_second);
+  assign merge_carry_third  = compress_carry(merge_sum_first, merge_carry_first, merge_sum_second);
+
+  assign half_low = {1'b0, total_sum_q[22:0]} + {1'b0, total_carry_q[22:0]};
+
+  // Slice pairs, one pair, two half adds, product: no stage holds a long add
   always_ff @(posedge engine_clk) begin
-    operand_a_q      <= (kalman_mul_valid ? kalman_mul_a : 33'd0)
-                      | (lms_mul_valid ? lms_mul_a : 33'd0)
-                      | (reload_mul_valid ? reload_mul_a : 33'd0);
-    operand_b_q      <= (kalman_mul_valid ? kalman_mul_b : 18'd0)
-                      | (lms_mul_valid ? lms_mul_b : 18'd0)
-                      | (reload_mul_valid ? reload_mul_b : 18'd0);
-    operand_tag_q    <= (kalman_mul_valid ? kalman_mul_tag : 6'd0)
-                      | (lms_mul_valid ? lms_mul_tag : 6'd0);
-    partial_low_q    <= operand_a_q * $signed({1'b0, operand_b_q[5:0]});
-    partial_middle_q <= operand_a_q * $signed({1'b0, operand_b_q[11:6]});
-    partial_high_q   <= operand_a_q * $signed(operand_b_q[17:12]);
-    partial_tag_q    <= operand_tag_q;
-    sum_low_q        <= (46'(partial_middle_q) <<< 6) + 46'(partial_low_q);
-    sum_high_q       <= partial_high_q;
-    sum_tag_q        <= partial_tag_q;
-    product_q        <= (46'(sum_high_q) <<< 12) + sum_low_q;
-    product_tag_q    <= sum_tag_q;
+    operand_a_q          <= (kalman_mul_valid ? kalman_mul_a : 33'd0)
+                          | (lms_mul_valid ? lms_mul_a : 33'd0)
+                          | (reload_mul_valid ? reload_mul_a : 33'd0);
+    operand_b_q          <= (kalman_mul_valid ? kalman_mul_b : 18'd0)
+                          | (lms_mul_valid ? lms_mul_b : 18'd0)
+                          | (reload_mul_valid ? reload_mul_b : 18'd0);
+    operand_tag_q        <= (kalman_mul_valid ? kalman_mul_tag : 6'd0)
+                          | (lms_mul_valid ? lms_mul_tag : 6'd0);
+    slice_low_sum_q      <= slice_low[45:0];
+    slice_low_carry_q    <= slice_low[91:46];
+    slice_middle_sum_q   <= slice_middle[39:0];
+    slice_middle_carry_q <= slice_middle[85:46];
+    slice_high_sum_q     <= slice_high[33:0];
+    slice_high_carry_q   <= slice_high[79:46];
+    slice_tag_q          <= operand_tag_q;
+    total_sum_q          <= compress_sum(merge_sum_third, merge_carry_third, merge_carry_second);
+    total_carry_q        <= compress_carry(merge_sum_third, merge_carry_third, merge_carry_second);
+    total_tag_q          <= slice_tag_q;
+    half_low_q           <= half_low[22:0];
+    half_carry_q         <= half_low[23];
+    half_high_q          <= total_sum_q[45:23] + total_carry_q[45:23];
+    half_tag_q           <= total_tag_q;
+    product_q            <= {half_high_q + 23'(half_carry_q), half_low_q};
+    product_tag_q        <= half_tag_q;
   end
 
   always_ff @(posedge engine_clk or negedge rst_n) begin
     if (!rst_n) begin
       operand_valid_q <= 1'b0;
-      partial_valid_q <= 1'b0;
-      sum_valid_q     <= 1'b0;
+      slice_valid_q   <= 1'b0;
+      total_valid_q   <= 1'b0;
+      half_valid_q    <= 1'b0;
       product_valid_q <= 1'b0;
     end else begin
       operand_valid_q <= kalman_mul_valid || lms_mul_valid || reload_mul_valid;
-      partial_valid_q <= operand_valid_q;
-      sum_valid_q     <= partial_valid_q;
-      product_valid_q <= sum_valid_q;
+      slice_valid_q   <= operand_valid_q;
+      total_valid_q   <= slice_valid_q;
+      half_valid_q    <= total_valid_q;
+      product_valid_q <= half_valid_q;
     end
   end
 
@@ -654,24 +740,35 @@ module gdc_engine #(
   assign stat_peak3 = peak_q[3];
 
   // NCO reload: b' + s'T + (s'T >>> 1), drift s' >>> 6
+  // The bias add is three 8-bit adds, then their carries, so no carry
+  // ripples more than eight bits in a cycle.
   logic [23:0] reload_span_q;
   logic [23:0] reload_value_q;
-  logic        reload_carry_q;
-  logic [12:0] reload_low;
+  logic        reload_carry_low_q;
+  logic        reload_carry_middle_q;
+  logic [8:0]  reload_low;
+  logic [8:0]  reload_middle;
+  logic        reload_carry_high;
   logic [23:0] drift_value;
 
-  assign reload_low = {1'b0, nco_bias_source_q[11:0]} + {1'b0, reload_span_q[11:0]};
+  assign reload_low        = {1'b0, nco_bias_source_q[7:0]} + {1'b0, reload_span_q[7:0]};
+  assign reload_middle     = {1'b0, nco_bias_source_q[15:8]} + {1'b0, reload_span_q[15:8]};
+  assign reload_carry_high = reload_carry_middle_q || (reload_carry_low_q && reload_value_q[15:8] == 8'hFF);
 
   always_ff @(posedge engine_clk) begin
     if (state_q == STATE_RELOAD_WAIT && product_valid_q) begin
       reload_span_q <= product_q[23:0] + product_q[24:1];
     end
     if (state_q == STATE_RELOAD_LOW) begin
-      reload_value_q[11:0] <= reload_low[11:0];
-      reload_carry_q       <= reload_low[12];
+      reload_value_q[7:0]   <= reload_low[7:0];
+      reload_value_q[15:8]  <= reload_middle[7:0];
+      reload_value_q[23:16] <= nco_bias_source_q[23:16] + reload_span_q[23:16];
+      reload_carry_low_q    <= reload_low[8];
+      reload_carry_middle_q <= reload_middle[8];
     end
     if (state_q == STATE_RELOAD_HIGH) begin
-      reload_value_q[23:12] <= nco_bias_source_q[23:12] + reload_span_q[23:12] + {11'd0, reload_carry_q};
+      reload_value_q[15:8]  <= reload_value_q[15:8] + {7'd0, reload_carry_low_q};
+      reload_value_q[23:16] <= reload_value_q[23:16] + {7'd0, reload_carry_high};
     end
   end
   assign drift_value  = 24'($signed(nco_drift_source_q) >>> 6);
