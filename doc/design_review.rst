@@ -11,8 +11,8 @@ six more cases (R-1 to R-6). State is one of:
 * failing: the named test runs and fails,
 * open: the stage that shows it has not been reached.
 
-Bench results are from signoff's bench check at commit 3023667 (17 of 17
-items pass). Floorplan and placement results are from run r02.
+Bench results are from signoff's bench check on the committed RTL and
+bench (17 of 17 items pass). Floorplan and placement results are from run r03.
 
 Plan review
 ===========
@@ -43,14 +43,14 @@ DR-8   medium    No minimum epoch length.                        EPOCH_LEN clamp
                                                                  counted.
 DR-9   high      In shift one tclk spans two unbalanced trees.   Clock muxes side by side near the die centre;   signoff timing in shift; project     open
                                                                  both trees to one insertion target.             skew script
-DR-10  high      The macro rows did not fit the 48% core.        25 um edge and 40 um inner channels; core       r02 and ``make floorplan-check``     shown
+DR-10  high      The macro rows did not fit the 48% core.        25 um edge and 40 um inner channels; core       r03 and ``make floorplan-check``     shown
                                                                  recomputed from the synthesised area.
-DR-11  high      Ripple adders miss the period.                  Parallel-prefix adders, carry-save FIR,         placed timing at ss, r02             failing
+DR-11  high      Ripple adders miss the period.                  Parallel-prefix adders, carry-save FIR,         placed timing at ss, r03             shown
                                                                  pipelined engines.
 DR-12  medium    Insertion delay at its 3.5 ns limit.            Tree target 3.0 ns, muxes near the centre.      insertion-delay script after CTS     open
 DR-13  medium    One column of skew offsets cannot hold at       ss, tt and ff columns from one tree.            schedule script on the routed        open
                  every corner.                                                                                   database
-DR-14  medium    The placement gate planned a missed clock.      Trial gate -0.67 ns; 0 ns before the first      placed timing report at ss, r02      failing
+DR-14  medium    The placement gate planned a missed clock.      Trial gate -0.67 ns; 0 ns before the first      placed timing report at ss, r03      shown
                                                                  tree.
 =====  ========  ==============================================  ==============================================  ===================================  =======
 

@@ -11,4 +11,5 @@ Run    Commit       Stage      N_TAPS    WNS        TNS         Hold      Ovfl  
 =====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========
 r01    8146827      placed     6         +0.273     0.000       +0.138    \-     \-            144,331
 r02    3023667      placed     4         -0.135     -0.231      -0.045    \-     \-             75,443
+r03    3805f4e      placed     4         +0.307     0.000       -0.043    \-     \-             75,185
 =====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========

@@ -554,6 +554,8 @@ module gdc_tb;
   int          pil_count = 0;
   logic [10:1] pil_lfsr  = 10'h3FF;
   longint      pil_chips = 0;
+  longint      pil_edge  = 0;   // the last rising edge was n0 + pil_edge
+  longint      gap_sample = -1; // sample n0 + gap_sample enters invalid
 
   // Output zero check while only zeros enter
   bit zero_check = 1'b0;
@@ -602,7 +604,9 @@ module gdc_tb;
       pil_lfsr  = 10'h3FF;
       pil_count = 0;
       pil_chips = 0;
+      pil_edge  = 1;
     end else if (pil_state == 2) begin
+      pil_edge++;
       pil_count++;
       if (pil_count > pil_div) begin
         pil_count = 0;
@@ -643,6 +647,10 @@ module gdc_tb;
     if (inject_gap) begin
       adc_valid  = 1'b0;
       inject_gap = 1'b0;
+    end
+    if (pil_state == 2 && gap_sample >= 0 && pil_edge + 1 == gap_sample) begin
+      adc_valid  = 1'b0;
+      gap_sample = -1;
     end
   end
 
@@ -876,6 +884,23 @@ module gdc_tb;
     hresetn = 1'b1;
   endtask
 
+  // Minimum-length reset asserted now, at a falling edge of the bus clock;
+  // the outputs clear at once, before any clock edge
+  task automatic reset_min_from_here();
+    longint start;
+    hresetn = 1'b0;
+    start   = core_rises;
+    #0.05;
+    if (pilot_out !== 1'b0 || trk_valid !== 1'b0 || irq_epoch !== 1'b0)
+      fail($sformatf("at hresetn assertion: pilot_out %b trk_valid %b irq_epoch %b, expected 0 at once",
+                     pilot_out, trk_valid, irq_epoch));
+    repeat (RESET_MIN_HCLK - 1) @(negedge bus_clk);
+    while (core_on && !scan_mode && core_rises - start < RESET_MIN_CORE)
+      @(negedge bus_clk);
+    @(negedge bus_clk);
+    hresetn = 1'b1;
+  endtask
+
   // Minimum-length reset whose first cycle after release carries one access
   task automatic reset_then_access(input logic write, input logic [15:0] addr, input logic [31:0] wdata,
                                    output logic [31:0] rdata, output int resp, output int waits);
@@ -1059,6 +1084,36 @@ module gdc_tb;
     bus_unlock();
   endtask
 
+  // Narrow writes to each byte lane of a configuration register: only the
+  // addressed lanes change. The lanes not addressed carry the inverse of
+  // the register, so a write that takes a wrong lane changes the value.
+  task automatic lane_check(input logic [15:0] addr, input logic [31:0] field, input logic [31:0] keep,
+                            input string name);
+    logic [31:0] old;
+    logic [31:0] value;
+    logic [31:0] mask;
+    logic [31:0] merged;
+    logic [31:0] rdata;
+    int          resp;
+    int          waits;
+    for (int size = 0; size < 2; size++) begin
+      for (int offset = 0; offset < 4; offset += size + 1) begin
+        // EPOCH_LEN starts at 64 or more, so the master copy equals its read-back
+        reg_write(addr, ($urandom & keep) | (addr == A_EPOCH_LEN ? 32'h8000 : 32'h0));
+        reg_read(addr, old);
+        value = $urandom & keep;
+        mask  = lane_mask(2'(offset), 3'(size));
+        ahb_single(1'b1, addr + 16'(offset), 3'(size), (value & mask) | (~old & ~mask & keep), rdata, resp, waits);
+        if (resp != RESP_OKAY || waits != 0)
+          fail($sformatf("%s size %0d at byte %0d: response %0d after %0d wait states", name, size, offset, resp, waits));
+        merged = ((value & mask) | (old & ~mask)) & field;
+        if (addr == A_EPOCH_LEN && merged < E_MIN)
+          merged = E_MIN;
+        reg_expect(addr, merged, ALL, $sformatf("%s size %0d write at byte %0d", name, size, offset));
+      end
+    end
+  endtask
+
   function automatic logic [15:0] taps_addr(input int lane, input int bin, input int word);
     return A_TAPS + 16'(4 * (lane * 128 + bin * 4 + word));
   endfunction
@@ -1180,6 +1235,12 @@ module gdc_tb;
     reg_expect(A_MU, 32'h1F, ALL, "MU byte 1 write ignored");
     narrow_write(A_MU, 3'd0, 32'h09);
     reg_expect(A_MU, 32'h09, ALL, "MU byte 0 write");
+    lane_check(A_CTRL, 32'h1F, ~CTRL_ENABLE, "CTRL");
+    lane_check(A_EPOCH_LEN, 32'hFFFF, ALL, "EPOCH_LEN");
+    lane_check(A_CODE, 32'h3F0F, ALL, "CODE");
+    lane_check(A_TEMP_BIN, 32'h1F, ALL, "TEMP_BIN");
+    lane_check(A_MU, 32'h1F, ALL, "MU");
+    reg_write(A_CTRL, 32'h0);
 
     note("pipelined register traffic at zero wait");
     sq_begin();
@@ -1407,6 +1468,24 @@ module gdc_tb;
       fail("irq_epoch low with IRQ.EPOCH and IRQ_EN set");
     reg_write(A_IRQ, 32'h0);
     reg_expect(A_IRQ, 32'h1, ALL, "IRQ write of 0 keeps EPOCH");
+    note("writes with bit 0 set to other registers keep IRQ.EPOCH");
+    reg_write(A_TEMP_BIN, 32'h01);
+    reg_write(A_MU, 32'h0B);
+    reg_write(A_CODE, 32'h0301);
+    reg_write(A_EPOCH_LEN, 32'd65);
+    reg_write(A_ID, ALL);
+    reg_write(A_STATUS, ALL);
+    reg_write(A_EPOCH_COUNT, ALL);
+    reg_write(A_EVENT_COUNT, ALL);
+    reg_write(A_PASS_COUNT, ALL);
+    reg_write(A_PEAK0 + 16'd12, ALL);
+    // Byte writes to lane 1 with every data bit set
+    ahb_single(1'b1, A_CTRL + 16'd1, 3'd0, ALL, data, resp, waits);
+    ahb_single(1'b1, A_IRQ + 16'd1, 3'd0, ALL, data, resp, waits);
+    reg_expect(A_CTRL, CTRL_IRQ_EN, ALL, "CTRL after a byte write to its lane 1");
+    reg_expect(A_IRQ, 32'h1, ALL, "IRQ.EPOCH after writes to other registers");
+    if (irq_epoch !== 1'b1)
+      fail("irq_epoch low after writes to other registers");
     reg_write(A_CTRL, 32'h0);
     wait_hclk(2);
     if (irq_epoch !== 1'b0)
@@ -1632,10 +1711,65 @@ module gdc_tb;
     note($sformatf("%s: epoch %0d, passes %0d, overruns %0d, dirty %0d", what, exp_epochs, exp_passes, exp_overrun, exp_dirty));
   endtask
 
+  // Kalman gains of the specification for count n
+  function automatic longint kalman_gain_a(input longint n);
+    return (2 * 32768 * 2 * (2 * n + 1) + (n + 1) * (n + 2)) / (2 * (n + 1) * (n + 2));
+  endfunction
+
+  function automatic longint kalman_gain_b(input longint n);
+    if (n == 0)
+      return 0;
+    return (2 * 32768 * 6 + (n + 1) * (n + 2)) / (2 * (n + 1) * (n + 2));
+  endfunction
+
+  function automatic longint sext24(input logic [23:0] value);
+    return longint'($signed(value));
+  endfunction
+
+  // Two passes on lane 3, bin 11 from reset: the first seeds from the reset
+  // state with n = 0, the second builds on the stored state with n = 1
+  localparam longint KAL_T = E_MIN;
+  task automatic check_kalman_passes(input logic [31:0] peak [2], input logic [31:0] word_b [2],
+                                     input logic [31:0] word_s [2]);
+    longint z;
+    longint b;
+    longint s;
+    longint bp;
+    longint y;
+    longint q;
+    for (int pass = 0; pass < 2; pass++) begin
+      if (pass == 0) begin
+        b = 0;
+        s = 0;
+      end else begin
+        b = word_b[0][23:0];
+        s = sext24(word_s[0][23:0]);
+      end
+      z  = peak[pass][31:8];
+      bp = (b + s * KAL_T) & 24'hFF_FFFF;
+      y  = sext24(24'(z - bp));
+      b  = (bp + ((kalman_gain_a(pass) * y) >>> 15)) & 24'hFF_FFFF;
+      q  = (kalman_gain_b(pass) * y) >>> 15;
+      s  = s + q / KAL_T;
+      if (s > 32'sh7F_FFFF)
+        s = 32'sh7F_FFFF;
+      if (s < -32'sh80_0000)
+        s = -32'sh80_0000;
+      note($sformatf("Kalman pass %0d on lane 3, bin 11: z 0x%06h, y %0d, b 0x%06h, s %0d", pass + 1, z, y, b, s));
+      if (word_b[pass] !== 32'(b) || word_s[pass] !== 32'(s))
+        fail($sformatf("Kalman pass %0d on lane 3, bin 11: KSTATE 0x%08h 0x%08h, expected 0x%08h 0x%08h",
+                       pass + 1, word_b[pass], word_s[pass], 32'(b), 32'(s)));
+    end
+  endtask
+
   task automatic test_overrun();
     int  epoch;
     bit  hold;
     bit  dirty;
+    int  waits;
+    logic [31:0] kal_peak [2];
+    logic [31:0] kal_b [2];
+    logic [31:0] kal_s [2];
     src_mode = SRC_RANDOM;
     reset_min();
     wait_status(ST_CORE_READY, ST_CORE_READY, 40, "CORE_READY after reset");
@@ -1649,7 +1783,7 @@ module gdc_tb;
     sq_begin();
     sq_add(NONSEQ, 1'b1, A_EPOCH_LEN, 1'b1, 3'd2, SINGLE, 32'd0, 0);
     sq_add(NONSEQ, 1'b1, A_CODE, 1'b1, 3'd2, SINGLE, 32'h0200, 0);
-    sq_add(NONSEQ, 1'b1, A_TEMP_BIN, 1'b1, 3'd2, SINGLE, 32'd2, 0);
+    sq_add(NONSEQ, 1'b1, A_TEMP_BIN, 1'b1, 3'd2, SINGLE, 32'd11, 0);
     sq_add(NONSEQ, 1'b1, A_MU, 1'b1, 3'd2, SINGLE, 32'd12, 0);
     sq_add(NONSEQ, 1'b1, A_CTRL, 1'b1, 3'd2, SINGLE, CTRL_ENABLE | CTRL_KAL_EN | CTRL_LMS_EN | CTRL_IRQ_EN, 0);
     sq_add(NONSEQ, 1'b1, A_EPOCH_LEN, 1'b0, 3'd2, SINGLE, 32'd0, 0);
@@ -1666,6 +1800,15 @@ module gdc_tb;
       if (epoch >= 2)
         expect_interval(E_MIN, 10, $sformatf("epoch %0d at E_MIN", epoch));
       check_event(1'b0, hold, $sformatf("event %0d", epoch));
+      if (epoch == 2 || epoch == 3)
+        reg_read(A_PEAK0 + 16'd12, kal_peak[epoch - 2]);
+      if (epoch == 1 || epoch == 2) begin
+        wait_core(2600);
+        win_read(kstate_addr(3, 11, 0), kal_b[epoch - 1], waits);
+        win_read(kstate_addr(3, 11, 1), kal_s[epoch - 1], waits);
+      end
+      if (epoch == 3)
+        check_kalman_passes(kal_peak, kal_b, kal_s);
       if (epoch == 5 || epoch == 8) begin
         hold = epoch == 5;
         wait_core(200);
@@ -1683,11 +1826,28 @@ module gdc_tb;
         epoch++;
       end
     end
+
+    // Dirty reach: an invalid sample loads 80, so the counter stays above 0
+    // for the 79 samples after it. A gap 79 samples before a boundary makes
+    // the next epoch dirty too, a gap 80 samples before it does not.
+    note("dirty reach: invalid samples 79 and 80 samples before a boundary");
+    gap_sample = 15 * E_MIN * FRAME - 79;
+    for (epoch = 14; epoch <= 19; epoch++) begin
+      dirty = epoch == 15 || epoch == 16 || epoch == 18;
+      wait_irq(E_MIN * FRAME + 300, $sformatf("epoch %0d", epoch));
+      expect_interval(E_MIN, 10, $sformatf("epoch %0d at E_MIN", epoch));
+      check_event(dirty, 1'b0, $sformatf("event %0d (%s)", epoch, dirty ? "dirty" : "clean"));
+      if (epoch == 16)
+        gap_sample = 18 * E_MIN * FRAME - 80;
+    end
+    if (gap_sample >= 0)
+      fail("bench: invalid sample not driven");
+
     bg_on = 0;
     note($sformatf("full-rate window reads: %0d beats in %0d bus cycles", bg_reads, bg_cycles));
     if (bg_reads < 1000)
       fail($sformatf("only %0d full-rate window reads ran", bg_reads));
-    if (exp_overrun != 3 || exp_dirty != 1)
+    if (exp_overrun != 3 || exp_dirty != 4)
       fail("bench: event plan not followed");
   endtask
 
@@ -1697,6 +1857,7 @@ module gdc_tb;
   task automatic test_scan();
     logic [31:0] data;
     logic [31:0] kept;
+    logic [31:0] kept_state;
     int          waits;
     int          resp;
     src_mode = SRC_ZERO;
@@ -1705,6 +1866,9 @@ module gdc_tb;
     kept = $urandom;
     win_write(taps_addr(2, 17, 3), kept, waits);
     win_expect(taps_addr(2, 17, 3), kept, "TAPS word in func");
+    kept_state = $urandom;
+    win_write(kstate_addr(1, 9, 1), kept_state, waits);
+    win_expect(kstate_addr(1, 9, 1), kept_state, "KSTATE word in func");
 
     note("scan_mode = 1: both trees on tclk, hclk and clk_core stopped");
     @(negedge bus_clk);
@@ -1731,6 +1895,8 @@ module gdc_tb;
     // The macros are deselected: a window write must not reach u_taps
     ahb_single(1'b1, taps_addr(2, 17, 3), 3'd2, ~kept, data, resp, waits);
     note($sformatf("window write in scan mode: response %0d after %0d wait states", resp, waits));
+    ahb_single(1'b1, kstate_addr(1, 9, 1), 3'd2, ~kept_state, data, resp, waits);
+    note($sformatf("KSTATE window write in scan mode: response %0d after %0d wait states", resp, waits));
     ahb_single(1'b0, taps_addr(2, 17, 3), 3'd2, 32'h0, data, resp, waits);
     note($sformatf("window read in scan mode: response %0d after %0d wait states", resp, waits));
 
@@ -1745,6 +1911,7 @@ module gdc_tb;
     check_reset_values("func reset values after scan");
     wait_status(ST_CORE_READY, ST_CORE_READY, 40, "CORE_READY after scan");
     win_expect(taps_addr(2, 17, 3), kept, "TAPS word kept through scan mode");
+    win_expect(kstate_addr(1, 9, 1), kept_state, "KSTATE word kept through scan mode");
     run_case("phase90", 3000, 0);
   endtask
 
@@ -1841,6 +2008,24 @@ module gdc_tb;
       reg_expect(A_IRQ, 32'h0, ALL, "no interrupt after reset");
     end
 
+    note("reset with pilot_out high");
+    for (delay = 0; delay < 3; delay++) begin
+      reg_write(A_EPOCH_LEN, 32'd64);
+      reg_write(A_CODE, 32'h0001);
+      expect_pilot_start(1, "enable before a reset with pilot_out high");
+      reg_write(A_CTRL, CTRL_ENABLE | CTRL_KAL_EN | CTRL_LMS_EN | CTRL_IRQ_EN);
+      wait_pilot(200, "enable before a reset with pilot_out high");
+      wait_core($urandom_range(100, 3000));
+      @(negedge bus_clk);
+      while (pilot_out !== 1'b1)
+        @(negedge bus_clk);
+      pil_state = 0;
+      reset_min_from_here();
+      pilot_idle(20, "right after a reset with pilot_out high");
+      check_reset_values("after a reset with pilot_out high");
+      wait_status(ST_CORE_READY, ST_CORE_READY, 40, "CORE_READY after reset");
+    end
+
     note("minimum reset from a random state, then a vector case");
     src_mode = SRC_GAPPY;
     reg_write(A_EPOCH_LEN, 32'd64);
@@ -1864,6 +2049,9 @@ module gdc_tb;
   // ------------------------------------------------------------------
   // Table collisions (review case 2)
   // ------------------------------------------------------------------
+  // Wait states beyond the idle latency that mark a wait for a lane hold
+  localparam int HOLD_WAITS = 40;
+
   task automatic test_collide();
     logic [31:0] data;
     logic [31:0] early_word;
@@ -1877,8 +2065,14 @@ module gdc_tb;
     int          early_total;
     int          lane;
     int          writes;
+    int          tap_word;
+    int          other_max;
+    bit          word2_written;
+    logic [31:0] word0_value;
+    logic [31:0] word2_value;
     longint      start;
-    src_mode = SRC_RANDOM;
+    src_mode  = SRC_RANDOM;
+    other_max = 0;
     reset_min();
     wait_status(ST_CORE_READY, ST_CORE_READY, 40, "CORE_READY after reset");
 
@@ -1917,18 +2111,38 @@ module gdc_tb;
       win_write(taps_addr(lane, 5, 1), early_word, waits);
       win_write(taps_addr(lane, 5, 3), spare_word, waits);
 
-      // Write the lane's words until one write has waited for the lane
-      held   = 0;
-      writes = 0;
+      // Write the lane's words until one write has waited for the lane.
+      // After a tap write that waited, the bench writes tap word 2, so word
+      // 0 keeps the held write. Reads of bin 6 of the lane never wait for
+      // the hold.
+      held          = 0;
+      writes        = 0;
+      tap_word      = 0;
+      word2_written = 1'b0;
       while (core_rises - start < 2600 && held < 4) begin
         last_tap   = $urandom;
         last_state = $urandom;
-        win_write(taps_addr(lane, 5, 0), last_tap, waits);
-        if (waits > base_waits + 8 || held > 0)
+        win_write(taps_addr(lane, 5, tap_word), last_tap, waits);
+        if (tap_word == 0) begin
+          word0_value = last_tap;
+        end else begin
+          word2_value   = last_tap;
+          word2_written = 1'b1;
+        end
+        if (waits > base_waits + HOLD_WAITS && held == 0) begin
+          tap_word = 2;
+          note($sformatf("epoch %0d lane %0d: tap write waited %0d wait states for the hold", epoch, lane, waits));
+        end
+        if (waits > base_waits + HOLD_WAITS || held > 0)
           held++;
         win_write(kstate_addr(lane, 5, writes % 2), last_state, waits);
-        if (waits > base_waits + 8 && held == 0)
+        if (waits > base_waits + HOLD_WAITS && held == 0)
           held = 1;
+        win_read(taps_addr(lane, 6, writes % 4), data, waits);
+        if (waits > other_max)
+          other_max = waits;
+        if (waits > base_waits + HOLD_WAITS)
+          fail($sformatf("epoch %0d lane %0d: read of bin 6 waited %0d wait states during a pass on bin 5", epoch, lane, waits));
         writes++;
       end
       if (held > 0)
@@ -1937,7 +2151,9 @@ module gdc_tb;
 
       // Each word holds one of the two serial orders
       // After a write that waited for the lane, no engine write of the lane follows
-      win_expect(taps_addr(lane, 5, 0), last_tap, $sformatf("epoch %0d lane %0d: tap word written after a held write", epoch, lane));
+      win_expect(taps_addr(lane, 5, 0), word0_value, $sformatf("epoch %0d lane %0d: tap word 0, held or written after a held write", epoch, lane));
+      if (word2_written)
+        win_expect(taps_addr(lane, 5, 2), word2_value, $sformatf("epoch %0d lane %0d: tap word 2 written after a held write", epoch, lane));
       win_expect(kstate_addr(lane, 5, (writes - 1) % 2), last_state,
                  $sformatf("epoch %0d lane %0d: last firmware Kalman word", epoch, lane));
       win_read(taps_addr(lane, 5, 1), data, waits);
@@ -1955,6 +2171,7 @@ module gdc_tb;
     end
     reg_expect(A_EVENT_COUNT, 32'h0, ALL, "no overrun with window writes in the passes");
     note($sformatf("%0d epochs with a held write, %0d with an engine update on a firmware word", held_total, early_total));
+    note($sformatf("reads of another bin during the passes: at most %0d wait states", other_max));
     if (held_total == 0)
       fail("no window write waited for an engine lane hold");
   endtask

@@ -14,33 +14,34 @@ The block is flat, in sky130hd, at 75 MHz (clk_core, 13.333 ns) at
 ss_100C_1v60, with six kit SRAM macros, three clocks (clk_core, hclk,
 tclk) and two modes (func, shift).
 
-![Placement of run r02](runs/r02/place.png)
+![Placement of run r03](runs/r03/place.png)
 
 The block is not signed off. It has been taken through global placement
-(run r02); the clock tree, routing and GDS are not built yet.
+(run r03); the clock tree, routing and GDS are not built yet.
 
 ## Targets and results
 
-Figures are from commit 3023667: signoff's bench and coverage checks, and
-run r02 (placement of that commit's design files; `runs/r02.rst`).
+Figures are from commit 3805f4e plus the bench checks of the commit that
+follows it: signoff's bench, coverage and mutant checks, and run r03
+(placement of commit 3805f4e; `runs/r03.rst`).
 
 | Target | Requirement | Measured | Where | State |
 |---|---|---|---|---|
-| Throughput | 4 complex samples per clk_core cycle | 4.0 (`FIGURE samples_per_cycle`, workload run) | signoff bench, 3023667 | met |
-| Bench | every run passes on RTL | 17 of 17 items | signoff bench, 3023667 | met |
-| Coverage | 90% lines and branches | see signoff/pending | signoff coverage | open |
-| Mutants | 26 of 30, 14 of 20 control | see signoff/pending | signoff mutants | open |
-| Setup at placement, ss, func | trial gate -0.67 ns; 0 ns before CTS | clk_core -0.135 ns (TNS -0.231 ns), hclk +4.645 ns | r02 | trial gate met; CTS gate open |
-| Setup at placement, ss, shift | - | tclk +16.144 ns | r02 | - |
-| Hold | met at ss and ff after repair | -0.048 ns ss, -0.045 ns ff (ideal clocks, before hold repair) | r02 | open |
-| Utilization at the floorplan | 48% (synthesised cells plus macros over core) | 48.02% | r02, `make floorplan-check` | met |
-| Placed instances | about 39,000 (estimate) | 75,443 (N_TAPS = 4) | r02 | see Sizing |
+| Throughput | 4 complex samples per clk_core cycle | 4.0 (`FIGURE samples_per_cycle`, workload run) | signoff bench | met |
+| Bench | every run passes on RTL | 17 of 17 items | signoff bench | met |
+| Coverage | 90% lines and branches | 97.3% lines, 96.0% branches | signoff coverage | met |
+| Mutants | 26 of 30, 14 of 20 control | 30 of 30, 19 of 20 control | signoff mutants | met |
+| Setup at placement, ss, func | trial gate -0.67 ns; 0 ns before CTS | clk_core +0.307 ns, hclk +4.268 ns | r03 | met |
+| Setup at placement, ss, shift | - | tclk +15.897 ns | r03 | met |
+| Hold | met at ss and ff after repair | -0.042 ns ss, -0.043 ns ff func; -0.085 ns ss shift (ideal clocks, before hold repair) | r03 | open |
+| Utilization at the floorplan | 48% (synthesised cells plus macros over core) | 48.00% | r03, `make floorplan-check` | met |
+| Placed instances | about 39,000 (estimate) | 75,185 (N_TAPS = 4) | r03 | see Sizing |
 | Insertion delay | at most 3.5 ns | not built | - | open |
 | Skew among unscheduled flops | at most 0.6 ns | not built | - | open |
 | Skew schedule | offsets within 2.0 ns, routed within 200 ps | not built | - | open |
 | Hold buffers | under 8% of cell area | not built | - | open |
 | Static IR drop | 3% per rail, 10 mW per SRAM | not run | - | open |
-| Scan chains | 8, balanced within 10% | scan flops swapped in (every flop); chains not stitched | r02 | open |
+| Scan chains | 8, balanced within 10% | 9,173 of 9,173 flops are scan flops; chains not stitched | r03 | open |
 
 ## Sizing and outline
 
@@ -58,11 +59,11 @@ after synthesis, with the flow's settings (ABC speed script), at commit
 N_TAPS = 4 is nearest the planned 39,000 placed instances and is the
 default. The fixed part (correlators, history control, engines, register
 port) is larger than the plan's estimate: the count stays above 39,000 at
-every N_TAPS. At commit 3023667 synthesis gives 67,345 cells
-(677,112 um2) and placement 75,443 instances.
+every N_TAPS. At commit 3805f4e synthesis gives 67,112 cells
+(676,255 um2) and placement 75,185 instances.
 
 The core follows from 48% utilization by the plan's definition:
-(677,112 um2 of cells + 1,613,405 um2 of macros) / 0.48 = 4.77 mm2.
+(676,255 um2 of cells + 1,613,405 um2 of macros) / 0.48 = 4.77 mm2.
 
 | | Width | Height | Area |
 |---|---|---|---|
@@ -119,15 +120,18 @@ Closed:
   of the second reading (R-1 to R-6).
 - Bit-exact model with 20 tests; six vector cases.
 - Full RTL at N_TAPS = 4; bench of twelve runs, all passing under signoff.
+- One control mutant survives (`!engine_reads_pending` inverted in the
+  engine's LMS start). It only starts the LMS step three cycles earlier
+  with the same tap words, and shortens a lane hold, whose length the
+  specification leaves free, so no port shows it.
 - Constraints for func and shift; flow through placement with the planned
-  floorplan; placed setup within the trial gate.
+  floorplan; placed setup at ss is +0.307 ns in func (run r03), inside
+  both the trial gate and the 0 ns gate before the first clock tree.
+- Early sign-off check (lock, sdc, constrained, exceptions, taps) on the
+  placed database passes in both modes.
 
 Open, and why:
 
-- Placed setup at ss is -0.135 ns on the engine multiplier's first stage,
-  where each operand bit drives 18 partial-product gates through a chain of
-  four buffers. The gate before the first clock tree is 0 ns.
-- Coverage and mutant figures: see `signoff/pending`.
 - The placed count is about twice the plan's estimate (see Sizing).
 - Clock trees, scan stitching, routing, GDS, power, IR drop and the whole
   sign-off run are not done yet.
