@@ -21,9 +21,9 @@ The block is not signed off. It has been taken through global placement
 
 ## Targets and results
 
-Figures are from commit 3805f4e plus the bench checks of the commit that
-follows it: signoff's bench, coverage and mutant checks, and run r03
-(placement of commit 3805f4e; `runs/r03.rst`).
+Figures are from commit 7d3614e: signoff's bench, coverage and mutant
+checks, and run r03 (placement of commit 3805f4e, whose design files equal
+7d3614e's; `runs/r03.rst`).
 
 | Target | Requirement | Measured | Where | State |
 |---|---|---|---|---|
