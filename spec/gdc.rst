@@ -521,9 +521,9 @@ about 32 history reads per lane in free slots (one in four cycles when a
 window competes), a 16-step CORDIC, about 10 Kalman multiplies, 32
 de-rotation, 96 filter and 96 gradient multiplies on the shared pipelined
 multiplier, and up to 12 table accesses per lane on port 0, alternating with
-window accesses. That is about 450 cycles per lane and 2,000 cycles per
-pass, half of 4,090. The margin covers the pipeline latencies that the RTL
-adds. The RTL's testbench asserts that no overrun occurs at E_MIN with
+window accesses. The engine's unit testbench measures 2,383 cycles for
+the longest pass, with every history read acknowledged 4 cycles after its
+request, against 4,090 available, and it fails any pass over 3,578 cycles. The RTL's testbench asserts that no overrun occurs at E_MIN with
 window reads at full rate. In service the length is 1,172 frames (1 ms).
 
 Register port
@@ -652,10 +652,14 @@ Floorplan figures
 
 Utilization is the standard-cell area of the synthesised netlist plus the
 macro area, over the core area: 48% at the floorplan (the flow's
-CORE_UTILIZATION). Macros are 1.61 mm2. With about 0.4 mm2 of cells the core
-is about 2,230 x 1,860 um and the die 1.2:1 wide. The architecture plan
-gives the macro rows, channels and pin sides. The figures are recomputed after
-the first synthesis.
+CORE_UTILIZATION). Macros are 1.61 mm2. The architecture plan estimated
+about 0.4 mm2 of cells, a core of about 2,230 x 1,860 um and a 1.2:1 die. It
+gives the macro rows, channels and pin sides.
+
+Recomputed from the synthesised netlist at N_TAPS = 4 (0.676 mm2 of cells,
+run r03), the core is 2,395.68 x 1,991.04 um (4.770 mm2) and the die
+2,415.92 x 2,012.80 um (4.863 mm2). The core is wider than 2,200 um, so
+u_taps stays in the south row.
 
 Verification
 ============
