@@ -89,7 +89,7 @@ You need these tools, as installed on the project's machines:
 | `make place` | Synthesis, floorplan, placement, reports and pictures into `build/gdc/` |
 | `make early` | `signoff run signoff/gdc.toml --early` on the placed database |
 | `make floorplan-check` | The project's check of utilization, macro rows, channels, pin sides, layers and scan flops |
-| `make signoff` | The flow as far as it is built, then a whole `signoff run` |
+| `make signoff` | The flow as far as it is built (placement), then a whole `signoff run`; it fails until routing and GDS exist |
 | `sh tests/run_bench.sh [test ...]` | The bench's twelve runs with Verilator, outside signoff |
 
 `.ci/run` installs the Python packages into a virtual environment and
