@@ -79,3 +79,10 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_samples_per_cycle"
 min = 4.0
+
+# Outline at RTL freeze: 48% starting utilization of the synthesised cells
+# (676,255 um2) and the six SRAMs (1,613,405 um2) gives a 4.770 mm2 core
+# and a 2,415.92 x 2,012.80 um die.
+[[goal]]
+figure = "die_area_um2"
+max = 4863000
