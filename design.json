@@ -70,7 +70,7 @@
       "+test=reset"
     ]
   },
-  "spec": "spec/gdc.rst",
+  "spec": "doc/gdc.rst",
   "model": "model/gdc_model.py",
   "macros": [
     "sky130_sram_2kbyte_1rw1r_32x512_8",

@@ -1,15 +1,14 @@
 # gdc clock mux placement
 
-# Both muxes stand side by side at the core's middle height, under tclk's
-# pin, so that tclk reaches them alike and both trees start from the centre.
+# Both muxes stand side by side at the core centre, so that both trees
+# start from the middle of their sinks and tclk reaches them alike in shift.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 
-set tclk_box [[lindex [[$block findBTerm tclk] getBPins] 0] getBBox]
-set tclk_x [expr {([$tclk_box xMin] + [$tclk_box xMax]) / 2}]
+set centre_x [expr {([$core xMin] + [$core xMax]) / 2}]
 set y [expr {([$core yMin] + [$core yMax]) / 2}]
 set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
 
@@ -31,7 +30,7 @@ set width 0
 foreach mux $muxes {
   incr width [[$mux getMaster] getWidth]
 }
-set x [expr {[$core xMin] + (($tclk_x - $width / 2 - [$core xMin]) / $site_width) * $site_width}]
+set x [expr {[$core xMin] + (($centre_x - $width / 2 - [$core xMin]) / $site_width) * $site_width}]
 while {[row_blocked $x [expr {$x + $width + 2 * $site_width}] $y [expr {$y + $row_height}]]} {
   incr x $site_width
 }

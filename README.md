@@ -132,7 +132,7 @@ its inputs changes.
 
 | Folder | Contents |
 |---|---|
-| `spec/` | The specification (ports, clocks, resets, registers, memories, arithmetic, latencies) |
+| `doc/gdc.rst` | The specification (ports, clocks, resets, registers, memories, arithmetic, latencies, floorplan, clocking) |
 | `doc/` | Interface rules where requests meet (`interface.rst`), design review table (`design_review.rst`) |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/` | Bit-exact Python model and its tests |
