@@ -9,12 +9,18 @@ run stopped before its last stage; its figures are from placement. r05's
 figures are from the flow's extraction of the final database; its WNS is
 the scan_out[0] port budget, and every functional path has +0.12 ns.
 
-=====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========
-Run    Commit       Stage      N_TAPS    WNS        TNS         Hold      Ovfl   DRC           Cells
-=====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========
-r01    8146827      placed     6         +0.273     0.000       +0.138    \-     \-            144,331
-r02    3023667      placed     4         -0.135     -0.231      -0.045    \-     \-             75,443
-r03    3805f4e      placed     4         +0.307     0.000       -0.043    \-     \-             75,185
-r04    929ee8f      tree (x)   4         +0.156     0.000       -0.034    \-     \-             75,569
-r05    da18b1a      GDS        4         -0.683     -0.683      +0.020    75     1,262         79,497
-=====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========
+Area is the standard-cell area at the stage reached, without macros, tap,
+fill or decap cells: r02 and r03 from the floorplan check of the placed
+database, r04 from the flow's design area after the tree less the tap
+cells, r05 from sign-off's cell_area_um2. r01 has only its synthesised
+area, marked (s).
+
+=====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========  ===========
+Run    Commit       Stage      N_TAPS    WNS        TNS         Hold      Ovfl   DRC           Cells        Area (um2)
+=====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========  ===========
+r01    8146827      placed     6         +0.273     0.000       +0.138    \-     \-            144,331      789,079 (s)
+r02    3023667      placed     4         -0.135     -0.231      -0.045    \-     \-             75,443      844,695
+r03    3805f4e      placed     4         +0.307     0.000       -0.043    \-     \-             75,185      844,781
+r04    929ee8f      tree (x)   4         +0.156     0.000       -0.034    \-     \-             75,569      922,152
+r05    da18b1a      GDS        4         -0.683     -0.683      +0.020    75     1,262         79,497      918,435
+=====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========  ===========
