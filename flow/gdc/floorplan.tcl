@@ -35,15 +35,16 @@ proc macro_size {inst} {
   return [list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]]
 }
 
-# Snap a top edge to 0.8 um above a multiple of 6.9 um, the spacing that
-# routed over the SRAM pin rows; down for the north row, up for the south.
-proc snap_top {top direction} {
-  set pitch 6.9
-  set offset 0.8
+# Snap an edge to the global router's gcell grid (15 met2 tracks, 6.9 um,
+# from the die origin). An edge 0.8 um inside a gcell row took that row's
+# vertical capacity away from the pins along it: 46 overflowed gcells on
+# run r05's placement, none with the south row 0.8 um lower.
+proc snap_gcell {y direction} {
+  set gcell 6.9
   if {$direction eq "down"} {
-    return [expr {floor(($top - $offset) / $pitch) * $pitch + $offset}]
+    return [expr {floor($y / $gcell + 1e-6) * $gcell}]
   }
-  return [expr {ceil(($top - $offset) / $pitch) * $pitch + $offset}]
+  return [expr {ceil($y / $gcell - 1e-6) * $gcell}]
 }
 
 proc snap_x {x} {
@@ -58,26 +59,37 @@ proc place_sram {inst x y orient} {
   puts [format "floorplan: %-9s %-4s at (%.2f, %.2f)" [$inst getName] $orient $x $y]
 }
 
+# Orientation of the tables
+# u_taps and u_kstate use port 0 only, so their bottom face, which holds
+# port 0, faces the core: u_kstate R0 in the north row, u_taps MX in the
+# south row. Routed globally both ways, this halved the wire on u_taps'
+# nets and overflowed nowhere.
+set taps_orient MX
+set kstate_orient R0
+
 # North row, mirrored about X so that port 1 faces the core
+# The core-facing (bottom) edges sit on the gcell grid.
 lassign [macro_size [dict get $macros u_hist0]] hist_width hist_height
 lassign [macro_size [dict get $macros u_kstate]] kstate_width kstate_height
-set north_top [snap_top [expr {$core_y1 - $edge_channel}] down]
+set north_y [snap_gcell [expr {$core_y1 - $edge_channel - $hist_height}] down]
 set x [snap_x [expr {$core_x0 + $edge_channel}]]
-place_sram [dict get $macros u_hist0] $x [expr {$north_top - $hist_height}] MX
+place_sram [dict get $macros u_hist0] $x $north_y MX
 set hist1_x [snap_x [expr {$x + $hist_width + $macro_channel}]]
-place_sram [dict get $macros u_hist1] $hist1_x [expr {$north_top - $hist_height}] MX
+place_sram [dict get $macros u_hist1] $hist1_x $north_y MX
 set kstate_x [snap_x [expr {$core_x1 - $edge_channel - $kstate_width}]]
-set north_kstate_top [snap_top [expr {$core_y1 - $edge_channel}] down]
-place_sram [dict get $macros u_kstate] $kstate_x [expr {$north_kstate_top - $kstate_height}] MX
+set kstate_y [snap_gcell [expr {$core_y1 - $edge_channel - $kstate_height}] down]
+place_sram [dict get $macros u_kstate] $kstate_x $kstate_y $kstate_orient
 set window_x0 [expr {$hist1_x + $hist_width}]
 set window_x1 $kstate_x
 if {$window_x1 - $window_x0 < $window_width} {
   utl::warn FLW 902 "floorplan: north pin window [expr {$window_x1 - $window_x0}] um, under the planned $window_width um"
 }
 
-# South row, unflipped; u_taps joins it only if the core is wide enough
-set south_bottom [expr {$core_y0 + $edge_channel}]
-set south_y [expr {[snap_top [expr {$south_bottom + $hist_height}] up] - $hist_height}]
+# South row, with its top edges on the gcell grid
+# The history banks are unflipped; u_taps joins the row only if the core
+# is wide enough.
+set south_top [snap_gcell [expr {$core_y0 + $edge_channel + $hist_height}] up]
+set south_y [expr {$south_top - $hist_height}]
 set x [snap_x [expr {$core_x0 + $edge_channel}]]
 place_sram [dict get $macros u_hist2] $x $south_y R0
 set x [snap_x [expr {$x + $hist_width + $macro_channel}]]
@@ -85,17 +97,17 @@ place_sram [dict get $macros u_hist3] $x $south_y R0
 lassign [macro_size [dict get $macros u_taps]] taps_width taps_height
 set hist3_right [expr {$x + $hist_width}]
 set middle_y0 [expr {$south_y + $hist_height}]
-set middle_y1 [expr {$north_top - $hist_height}]
+set middle_y1 $north_y
 if {$core_width >= $taps_row_width} {
   set taps_x [snap_x [expr {$hist3_right + $macro_channel}]]
-  place_sram [dict get $macros u_taps] $taps_x $south_y R0
+  place_sram [dict get $macros u_taps] $taps_x $south_y $taps_orient
   set taps_in_row 1
 } else {
   # East end of the middle band, centred between the rows
   set taps_x [snap_x [expr {$core_x1 - $edge_channel - $taps_width}]]
   set centre [expr {($middle_y0 + $middle_y1) / 2.0}]
-  set taps_top [snap_top [expr {$centre + $taps_height / 2.0}] up]
-  place_sram [dict get $macros u_taps] $taps_x [expr {$taps_top - $taps_height}] R0
+  set taps_top [snap_gcell [expr {$centre + $taps_height / 2.0}] up]
+  place_sram [dict get $macros u_taps] $taps_x [expr {$taps_top - $taps_height}] $taps_orient
   set taps_in_row 0
 }
 

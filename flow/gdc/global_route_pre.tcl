@@ -5,9 +5,10 @@ set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
 
 # Reserve met1 for pin access
 # The platform's flat 0.2 is set first by its own script; these replace it.
-# The vertical layers are left nearly whole: every overflow of run r05 lay
-# on met2 and met4 in the gcells at the south SRAMs' top edge, 136 of them
-# with 0.35 and 0.1 there, 87 with 0.15 and 0.
+# The vertical layers stay nearly whole, since any overflow now stops the
+# stage. The placed database routed without overflow with these values and
+# with 0.35 on met2 and 0.2 on met4, but the clock trees and repair buffers
+# come after it.
 set_global_routing_layer_adjustment met1 0.45
 set_global_routing_layer_adjustment met2 0.15
 set_global_routing_layer_adjustment met3 0.1
@@ -45,16 +46,3 @@ foreach net [$block getNets] {
   }
 }
 puts "global_route_pre: clock_trunk rule kept on $kept nets, taken off $dropped short nets"
-
-# Let every global route of the stage finish with the overflow above
-# The kit flow passes its arguments to the first route only; the
-# incremental routes after each repair then stop with GRT-0232.
-if {[info commands ::gdc_global_route] eq ""} {
-  rename ::global_route ::gdc_global_route
-  proc ::global_route {args} {
-    if {"-start_incremental" in $args || "-allow_congestion" in $args} {
-      return [::gdc_global_route {*}$args]
-    }
-    return [::gdc_global_route {*}$args -allow_congestion]
-  }
-}

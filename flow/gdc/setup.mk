@@ -46,8 +46,13 @@ export IO_PLACER_H = met3
 export IO_PLACER_V = met2
 
 # Placement
+# Run r05 packed the cells into a dense central mass, and most of its
+# detailed-route violations lay in the sine and cosine tables and the
+# correlators there. Routability-driven placement spreads the hot spots,
+# and placement_padding.tcl pads those cells at legalisation. A density of
+# 0.40 spread them further but cost 6% more wire and 0.3 ns of setup.
 export PLACE_DENSITY = 0.50
-export GPL_ROUTABILITY_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 1
 # Timing-driven placement is off to keep the placement step under half an hour.
 export GPL_TIMING_DRIVEN = 0
 export PRE_DETAIL_PLACE_TCL = $(GDC_ROOT)/flow/lib/placement_padding.tcl
