@@ -253,7 +253,7 @@ def write_models(netlist, build):
     return files
 
 
-def build_simulator(netlist_path, model_files, obj, timeout):
+def build_simulator(netlist_path, model_files, obj, timeout, jobs):
     """Verilate the netlist unless the same inputs were built before."""
     sources = model_files + [os.path.join(SCAN_DIR, "flush_tb.sv"), netlist_path]
     digest = hashlib.sha256(" ".join(VERILATOR_FLAGS).encode())
@@ -268,7 +268,7 @@ def build_simulator(netlist_path, model_files, obj, timeout):
     if os.path.isdir(obj):
         shutil.rmtree(obj)
     os.makedirs(obj)
-    run(["verilator"] + VERILATOR_FLAGS + ["-j", "4", "--build-jobs", "4", "--Mdir", obj] + sources,
+    run(["verilator"] + VERILATOR_FLAGS + ["-j", str(jobs), "--build-jobs", str(jobs), "--Mdir", obj] + sources,
         os.path.join(obj, "verilator.log"), timeout)
     if not os.path.isfile(binary):
         raise ToolError(f"Verilator wrote no {binary}")
@@ -397,7 +397,7 @@ def flush_test(args):
 
     model_files = write_models(netlist, build)
     del netlist
-    binary = build_simulator(netlist_path, model_files, obj, args.timeout)
+    binary = build_simulator(netlist_path, model_files, obj, args.timeout, args.jobs)
 
     stimulus = os.path.join(build, "stimulus.hex")
     response = os.path.join(build, "response.hex")
@@ -443,6 +443,7 @@ def main():
                         help="pass only if the test fails on the broken chain alone")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--timeout", type=int, default=900, help="seconds for each tool run")
+    parser.add_argument("--jobs", type=int, default=4, help="Verilator threads and build jobs")
     args = parser.parse_args()
     if args.expect_fail and args.break_chain is None:
         parser.error("--expect-fail needs --break-chain")

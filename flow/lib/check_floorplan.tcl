@@ -32,19 +32,26 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Planned orientations
+# The history banks face the core with port 1, u_taps and u_kstate with
+# port 0.
+set planned_orient [dict create u_hist0 MX u_hist1 MX u_hist2 R0 u_hist3 R0 u_taps MX u_kstate R0]
+
 # Fault injection
-# FLOORPLAN_CHECK_FAULT=flip turns u_kstate to R0, and =lockup bypasses the
-# lockup latches, in memory only, so that the check can be shown to fail;
-# the database file is never written.
+# FLOORPLAN_CHECK_FAULT=flip mirrors u_kstate about X, =lockup bypasses
+# the lockup latches, and =tails and =balance (below) rearrange the chains,
+# in memory only, so that the check can be shown to fail. The database file
+# is never written.
 set fault [expr {[info exists ::env(FLOORPLAN_CHECK_FAULT)] ? $::env(FLOORPLAN_CHECK_FAULT) : ""}]
 if {$fault eq "flip"} {
   if {[dict exists $macros u_kstate]} {
     set kstate [dict get $macros u_kstate]
     set status [$kstate getPlacementStatus]
+    set flipped [expr {[$kstate getOrient] eq "MX" ? "R0" : "MX"}]
     $kstate setPlacementStatus PLACED
-    $kstate setOrient R0
+    $kstate setOrient $flipped
     $kstate setPlacementStatus $status
-    progress "fault injected: u_kstate turned to R0 in memory"
+    progress "fault injected: u_kstate turned to $flipped in memory"
   }
 } elseif {$fault eq "lockup"} {
   # Bypass the lockup latches, again in memory only
@@ -61,7 +68,7 @@ if {$fault eq "flip"} {
       progress "fault injected: lockup latch [$inst getName] bypassed in memory"
     }
   }
-} elseif {$fault ne ""} {
+} elseif {$fault ni {"" tails balance}} {
   miss "unknown FLOORPLAN_CHECK_FAULT '$fault'"
 }
 
@@ -142,11 +149,11 @@ if {abs($aspect / 1.2 - 1.0) > 0.01} {
 progress [format "die aspect %.3f:1" $aspect]
 
 # Macro rows
-# floorplan.tcl snaps each row's top edge to a 6.9 um grid only away from
-# the core edge (north row down, south row up), so that snap never eats
-# into the 25 um edge channel but can widen it by up to one pitch. It
-# rounds x to the nearest 0.46 um site, so a macro can sit up to 0.23 um
-# inside 25 um of the west or east edge. Rows are found by that band.
+# floorplan.tcl puts each macro's core-facing edge on the global router's
+# 6.9 um gcell grid, moving it away from the core edge only, so that snap
+# never eats into the 25 um edge channel but can widen it by up to one
+# gcell. It rounds x to the nearest 0.46 um site, so a macro can sit up to
+# 0.23 um inside 25 um of the west or east edge. Rows are found by that band.
 set edge_channel 25.0
 set edge_allowance 0.23
 set row_snap 6.9
@@ -192,21 +199,30 @@ foreach name $names {
     $name $orient $x0 $y0 $x1 $y1 $west $east $south $north]
 
   # Orientation and row
+  set want [dict get $planned_orient $name]
   if {$name in $north_row} {
-    set want MX
+    set core_face $y0
     if {$north > $band_limit} {
       miss [format "%s is %.2f um below the north core edge, outside the north row" $name $north]
     }
   } elseif {$name in $south_row} {
-    set want R0
+    set core_face $y1
     if {$south > $band_limit} {
       miss [format "%s is %.2f um above the south core edge, outside the south row" $name $south]
     }
   } else {
-    set want R0
+    set core_face $y1
     if {$east > $edge_channel + $edge_allowance + $tolerance || $north < 2.0 * $edge_channel || $south < 2.0 * $edge_channel} {
       miss "$name is not at the east end of the middle band"
     }
+  }
+
+  # Core-facing edge on the gcell grid
+  # An edge inside a gcell row took that row's vertical capacity from the
+  # pins along it, and global routing overflowed there.
+  set off_grid [expr {$core_face - round($core_face / $row_snap) * $row_snap}]
+  if {abs($off_grid) > $tolerance} {
+    miss [format "%s core-facing edge at %.2f um, %.2f um off the %.1f um gcell grid" $name $core_face $off_grid $row_snap]
   }
   if {$orient in {R90 R270 MXR90 MYR90}} {
     miss "$name is turned 90 degrees ($orient)"
@@ -434,7 +450,16 @@ proc scan_loads {net} {
 }
 
 # Clock mux behind a clock pin, through the tree's buffers and gates
+# Results are kept per clock net, since finding the driver of a net of
+# thousands of clock pins for each flop took minutes.
+set clock_sources [dict create]
 proc clock_source {net} {
+  if {![dict exists $::clock_sources $net]} {
+    dict set ::clock_sources $net [clock_source_walk $net]
+  }
+  return [dict get $::clock_sources $net]
+}
+proc clock_source_walk {net} {
   for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
     set driver NULL
     foreach iterm [$net getITerms] {
@@ -485,6 +510,333 @@ proc behind_latch {iterm} {
   return 0
 }
 
+# Tail rules
+# Each chain must end, at its own scan_out, on a core-tree flop within 300 um
+# of that pin which is no crossing register, synchroniser stage, reset copy
+# or member of a scheduled group, so that scan_out is launched by clk_core
+# in func and meets the north port budget.
+set tail_reach 300.0
+set repository [file normalize [file join [file dirname [info script]] .. ..]]
+
+# Read the crossing registers from the sign-off configuration
+set crossing_file [file join $repository signoff gdc.toml]
+set crossings {}
+if {[catch {open $crossing_file} file]} {
+  miss "no crossing registers: cannot read $crossing_file"
+} else {
+  set table ""
+  set text ""
+  foreach line [split [read $file] "\n"] {
+    set line [string trim $line]
+    if {$text eq "" && [regexp {^\[\[?([^]]+)\]\]?$} $line -> table]} {
+      continue
+    }
+    if {$table ne "crossing" || ($text eq "" && ![regexp {^(from|to)\s*=} $line])} {
+      continue
+    }
+    append text " $line"
+    if {[regexp {\]\s*(#.*)?$} $line]} {
+      foreach {match name} [regexp -all -inline {"([^"]*)"} $text] {
+        lappend crossings [string map {. /} $name]
+      }
+      set text ""
+    }
+  }
+  close $file
+  if {[llength $crossings] == 0} {
+    miss "no crossing registers in $crossing_file"
+  }
+}
+
+# Split a CSV line, keeping commas inside quotes
+proc csv_fields {line} {
+  set fields {}
+  set field ""
+  set quoted 0
+  foreach char [split $line ""] {
+    if {$char eq "\""} {
+      set quoted [expr {!$quoted}]
+    } elseif {$char eq "," && !$quoted} {
+      lappend fields $field
+      set field ""
+    } else {
+      append field $char
+    }
+  }
+  return [lappend fields $field]
+}
+
+# Match a schedule pattern, with * as its only wildcard
+# Brackets in names stay literal, which string match would not allow.
+proc glob_regexp {pattern} {
+  set parts {}
+  foreach part [split $pattern *] {
+    lappend parts [regsub -all {[][\\.^$+?(){}|]} $part {\\&}]
+  }
+  return "^[join $parts .*]\$"
+}
+
+# Read the scheduled groups: the skew plan, or the written schedule until the plan exists
+set schedule_file [file join $repository constraints skew_plan.csv]
+if {![file exists $schedule_file]} {
+  set schedule_file [file join $repository constraints skew_schedule.csv]
+}
+set scheduled {}
+if {[catch {open $schedule_file} file]} {
+  miss "no scheduled groups: cannot read $schedule_file"
+} else {
+  set rows [lsearch -all -inline -not -regexp [split [read $file] "\n"] {^\s*(#.*)?$}]
+  close $file
+  set header [csv_fields [lindex $rows 0]]
+  set name_column [lsearch -exact $header name]
+  set pattern_column [lsearch -regexp $header {^pattern(_or_pin|s)?$}]
+  if {$name_column < 0 || $pattern_column < 0} {
+    miss "[file tail $schedule_file]: no name and pattern columns in its header"
+  } else {
+    foreach row [lrange $rows 1 end] {
+      set fields [csv_fields $row]
+      if {[llength $fields] < [llength $header]} {
+        miss "[file tail $schedule_file]: unparsed row '$row'"
+        continue
+      }
+      foreach pattern [regexp -all -inline {\S+} [lindex $fields $pattern_column]] {
+        lappend scheduled [list [lindex $fields $name_column] [glob_regexp $pattern]]
+      }
+    }
+  }
+  if {[llength $scheduled] == 0} {
+    miss "no scheduled groups read from $schedule_file"
+  }
+}
+progress "tail rules: [llength $crossings] crossing registers, [llength $scheduled] scheduled patterns from [file tail $schedule_file]"
+
+# Rule helpers on a flop's name
+proc register_name {name} {
+  return [string map {. /} [regsub {\$_[A-Z0-9_]+_$} [string map {\\ ""} $name] ""]]
+}
+proc crossing_or_synchroniser {name} {
+  set register [register_name $name]
+  set base [regsub {(\[[0-9]+\])+$} $register ""]
+  return [expr {[string match u_clkrst/* $register] || [regexp {(^|/)u_\w+_sync/} $register] \
+    || $register in $::crossings || $base in $::crossings}]
+}
+proc scheduled_group {name} {
+  set name [string map {\\ ""} $name]
+  foreach entry $::scheduled {
+    if {[regexp [lindex $entry 1] $name]} {
+      return [lindex $entry 0]
+    }
+  }
+  return ""
+}
+
+# Whether a flop captures data launched on the register tree
+# The data and enable inputs are traced back through logic to the flops that
+# launch them. A cone too large to trace counts as one that does.
+proc captures_register_tree {inst} {
+  set pending {}
+  foreach pin {D DE} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL"} {
+      lappend pending [$iterm getNet]
+    }
+  }
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    if {[dict size $seen] > 5000} {
+      return 1
+    }
+    set source NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set source [$iterm getInst]
+      }
+    }
+    if {$source eq "NULL"} {
+      continue
+    }
+    set master [$source getMaster]
+    if {[regexp {^sky130_fd_sc_hd__s?e?df} [$master getName]]} {
+      if {[clock_source [[$source findITerm CLK] getNet]] eq "u_clkrst/u_reg_clock_mux"} {
+        return 1
+      }
+      continue
+    }
+    if {[$master getType] eq "BLOCK" || [string match *sdlclkp* [$master getName]]} {
+      continue
+    }
+    foreach input [$source getITerms] {
+      if {[$input isInputSignal]} {
+        lappend pending [$input getNet]
+      }
+    }
+  }
+  return 0
+}
+proc centre {box} {
+  set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+proc port_centre {name} {
+  return [centre [[lindex [[[ord::get_db_block] findBTerm $name] getBPins] 0] getBBox]]
+}
+
+# Fault injection: misplaced tails
+# FLOORPLAN_CHECK_FAULT=tails moves flops between chains in memory only: a
+# register-tree crossing or synchroniser flop to the end of chain 1, the
+# scheduled flop farthest from scan_out[2] to the end of chain 2, another
+# register-tree flop into chain 3 after its first flop, the core-tree
+# flop nearest scan_out[4] that captures from the register tree to the end
+# of chain 4, and the first flop of chain 1 to the head of chain 0.
+proc scan_successors {inst} {
+  set next {}
+  foreach iterm [[[$inst findITerm Q] getNet] getITerms] {
+    set master_name [[[$iterm getInst] getMaster] getName]
+    set pin [[$iterm getMTerm] getName]
+    if {($pin eq "SCD" && [regexp {^sky130_fd_sc_hd__se?df} $master_name]) \
+        || ($pin eq "D" && [string match sky130_fd_sc_hd__dlx* $master_name])} {
+      lappend next $iterm
+    }
+  }
+  return $next
+}
+proc take_out {inst} {
+  set input [[$inst findITerm SCD] getNet]
+  foreach iterm [scan_successors $inst] {
+    $iterm disconnect
+    $iterm connect $input
+  }
+}
+proc move_after {inst net} {
+  set scan_input [$inst findITerm SCD]
+  $scan_input disconnect
+  $scan_input connect $net
+}
+if {$fault eq "tails"} {
+  set crossing_flop NULL
+  set register_flop NULL
+  set scheduled_flop NULL
+  set farthest -1.0
+  lassign [port_centre "scan_out\[2\]"] pin_x pin_y
+  foreach inst $scan_flops {
+    if {[llength [scan_successors $inst]] != 1} {
+      continue
+    }
+    set source [clock_source [[$inst findITerm CLK] getNet]]
+    if {$source eq "u_clkrst/u_reg_clock_mux"} {
+      if {[crossing_or_synchroniser [$inst getName]]} {
+        if {$crossing_flop eq "NULL"} {
+          set crossing_flop $inst
+        }
+      } elseif {$register_flop eq "NULL"} {
+        set register_flop $inst
+      }
+    } elseif {[scheduled_group [$inst getName]] ne ""} {
+      lassign [centre [$inst getBBox]] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$distance > $farthest} {
+        set scheduled_flop $inst
+        set farthest $distance
+      }
+    }
+  }
+  lassign [port_centre "scan_out\[4\]"] pin_x pin_y
+  set nearest {}
+  foreach inst $scan_flops {
+    if {[llength [scan_successors $inst]] == 1 && ![crossing_or_synchroniser [$inst getName]]
+        && [clock_source [[$inst findITerm CLK] getNet]] eq "u_clkrst/u_core_clock_mux"} {
+      lassign [centre [$inst getBBox]] x y
+      lappend nearest [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $inst]
+    }
+  }
+  set capture_flop NULL
+  foreach entry [lsort -real -index 0 $nearest] {
+    if {[captures_register_tree [lindex $entry 1]]} {
+      set capture_flop [lindex $entry 1]
+      break
+    }
+  }
+  set chain3_first [[lindex [lindex [scan_loads [[$block findBTerm "scan_in\[3\]"] getNet]] 0] 0] getInst]
+  if {"NULL" in [list $crossing_flop $register_flop $scheduled_flop $capture_flop]} {
+    miss "fault 'tails' found no flop to move"
+  } else {
+    foreach {inst chain} [list $crossing_flop 1 $scheduled_flop 2 $capture_flop 4] {
+      foreach iterm [[[$block findBTerm "scan_out\[$chain\]"] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set port_input [[$iterm getInst] findITerm A]
+        }
+      }
+      set tail_net [$port_input getNet]
+      take_out $inst
+      move_after $inst $tail_net
+      $port_input disconnect
+      $port_input connect [[$inst findITerm Q] getNet]
+      progress "fault injected: [$inst getName] moved to the end of chain $chain in memory"
+    }
+    set next [scan_successors $chain3_first]
+    take_out $register_flop
+    move_after $register_flop [[$chain3_first findITerm Q] getNet]
+    foreach iterm $next {
+      $iterm disconnect
+      $iterm connect [[$register_flop findITerm Q] getNet]
+    }
+    progress "fault injected: [$register_flop getName] moved into chain 3 after [$chain3_first getName] in memory"
+
+    set head_pin [lindex [lindex [scan_loads [[$block findBTerm "scan_in\[0\]"] getNet]] 0] 0]
+    set core_head [[lindex [lindex [scan_loads [[$block findBTerm "scan_in\[1\]"] getNet]] 0] 0] getInst]
+    if {[clock_source [[$core_head findITerm CLK] getNet]] ne "u_clkrst/u_core_clock_mux"} {
+      miss "fault 'tails' found no core-tree flop at the head of chain 1"
+    } else {
+      take_out $core_head
+      move_after $core_head [$head_pin getNet]
+      $head_pin disconnect
+      $head_pin connect [[$core_head findITerm Q] getNet]
+      progress "fault injected: [$core_head getName] moved to the head of chain 0 in memory"
+    }
+  }
+}
+
+# Fault injection: unbalanced chains
+# FLOORPLAN_CHECK_FAULT=balance moves a quarter of chain 1 into chain 2,
+# after chain 2's first flop, in memory only.
+proc chain_flops {index} {
+  set flops {}
+  set pins [lindex [scan_loads [[[ord::get_db_block] findBTerm "scan_in\[$index\]"] getNet]] 0]
+  while {[llength $pins] == 1 && [llength $flops] < 100000} {
+    set inst [[lindex $pins 0] getInst]
+    lappend flops $inst
+    set pins [lindex [scan_loads [[$inst findITerm Q] getNet]] 0]
+  }
+  return $flops
+}
+if {$fault eq "balance"} {
+  set donor [chain_flops 1]
+  set receiver [chain_flops 2]
+  set count [expr {[llength $donor] / 4}]
+  if {[llength $donor] < 8 || [llength $receiver] < 2} {
+    miss "fault 'balance' found chains 1 and 2 too short to move flops"
+  } else {
+    set first [lindex $donor 1]
+    set last [lindex $donor $count]
+    set after [lindex $receiver 0]
+    foreach iterm [scan_successors $last] {
+      $iterm disconnect
+      $iterm connect [[$first findITerm SCD] getNet]
+    }
+    foreach iterm [scan_successors $after] {
+      $iterm disconnect
+      $iterm connect [[$last findITerm Q] getNet]
+    }
+    move_after $first [[$after findITerm Q] getNet]
+    progress "fault injected: $count flops of chain 1 moved into chain 2 after [$after getName] in memory"
+  }
+}
+
 set scan_inputs {}
 set scan_outputs {}
 foreach bterm [$block getBTerms] {
@@ -526,6 +878,11 @@ if {$connected_scan_pins == 0 && $driven_inputs == 0} {
     set name [$bterm getName]
     lassign [scan_loads [$bterm getNet]] pins ports
     set length 0
+    set changes 0
+    set latches 0
+    set register_count 0
+    set first_source ""
+    set end_port ""
     set previous_source ""
     set last_inst NULL
     set visited [dict create]
@@ -535,7 +892,8 @@ if {$connected_scan_pins == 0 && $driven_inputs == 0} {
         break
       }
       if {[llength $pins] == 0} {
-        if {[lsearch -glob $ports {scan_out*}] < 0} {
+        set end_port [lindex [lsearch -all -inline -glob $ports {scan_out*}] 0]
+        if {$end_port eq ""} {
           miss "chain from $name ends after $length flops at no scan_out"
         }
         break
@@ -547,11 +905,20 @@ if {$connected_scan_pins == 0 && $driven_inputs == 0} {
       }
       dict set visited [$inst getName] 1
       set source [clock_source [[$inst findITerm CLK] getNet]]
-      if {$length > 0 && $source ne $previous_source && ![behind_latch [$inst findITerm SCD]]} {
+      if {$length == 0} {
+        set first_source $source
+      }
+      if {$source ne "u_clkrst/u_core_clock_mux"} {
+        incr register_count
+      }
+      set latched [behind_latch [$inst findITerm SCD]]
+      incr latches $latched
+      if {$length > 0 && $source ne $previous_source && !$latched} {
         miss "chain from $name changes from $previous_source to $source at [$inst getName] without a lockup latch"
       }
       if {$length > 0 && $source ne $previous_source} {
         incr tree_changes
+        incr changes
       }
       set previous_source $source
       set last_inst $inst
@@ -568,6 +935,55 @@ if {$connected_scan_pins == 0 && $driven_inputs == 0} {
     }
     if {$last_inst ne "NULL" && [string match *stage1_reg* [$last_inst getName]]} {
       miss "chain from $name ends on a synchroniser's first stage, [$last_inst getName]"
+    }
+    if {$changes > 1} {
+      miss "chain from $name changes clock tree $changes times"
+    }
+
+    # Keep the register tree at the head of chain 0
+    if {$name eq "scan_in\[0\]"} {
+      if {$first_source ne "" && $first_source ne "u_clkrst/u_reg_clock_mux"} {
+        miss "chain from $name starts on a flop clocked from $first_source, not on the register tree"
+      }
+      if {$latches != 1} {
+        miss "chain from $name passes $latches lockup latches, not 1"
+      }
+    } else {
+      if {$register_count > 0} {
+        miss "chain from $name holds $register_count flops off the core tree, outside chain 0"
+      }
+      if {$latches > 0} {
+        miss "chain from $name passes $latches lockup latches, not 0"
+      }
+    }
+
+    # Check the tail
+    if {$last_inst ne "NULL" && $end_port ne ""} {
+      set tail [$last_inst getName]
+      set want_port [string map {scan_in scan_out} $name]
+      if {$end_port ne $want_port} {
+        miss "chain from $name ends at $end_port, not $want_port"
+      }
+      if {$previous_source ne "u_clkrst/u_core_clock_mux"} {
+        miss "chain from $name ends on $tail, clocked from $previous_source, not on the core tree"
+      }
+      if {[crossing_or_synchroniser $tail]} {
+        miss "chain from $name ends on $tail, a crossing register, synchroniser stage or reset copy"
+      } elseif {[captures_register_tree $last_inst]} {
+        miss "chain from $name ends on $tail, which captures data launched on the register tree"
+      }
+      set group [scheduled_group $tail]
+      if {$group ne ""} {
+        miss "chain from $name ends on $tail, in scheduled group $group"
+      }
+      lassign [centre [$last_inst getBBox]] tail_x tail_y
+      lassign [port_centre $end_port] pin_x pin_y
+      set reach [expr {abs($tail_x - $pin_x) + abs($tail_y - $pin_y)}]
+      if {$reach > $tail_reach} {
+        miss [format "chain from %s ends on %s, %.1f um from %s, over %.0f um" $name $tail $reach $end_port $tail_reach]
+      }
+      progress [format "%s: %d flops, clock tree changes %d, tail %s at (%.2f %.2f) um, %.1f um from %s" \
+        $name $length $changes $tail $tail_x $tail_y $reach $end_port]
     }
     lappend lengths $length
     incr on_chain $length

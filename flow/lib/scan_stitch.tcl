@@ -1,10 +1,12 @@
 # Scan chain stitching
 
-# Chains are ordered by location after global placement. Flops on the
-# register tree come first, so at most one chain changes tree, and there a
-# lockup latch on the launching flop's clock holds the data for half a cycle.
+# Every chain ends on a chosen core-tree flop near its scan_out pin, so that
+# scan_out is launched by clk_core in func over a short wire. Chain 0 takes
+# the register-tree flops first and changes tree once, behind a lockup latch
+# on the launching flop's clock; chains 1 to 7 hold core-tree flops only.
 set chain_count 8
-set band_height 40.0
+set ring_width 40.0
+set tail_reach 300.0
 set lockup_master sky130_fd_sc_hd__dlxtn_1
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -21,8 +23,15 @@ proc driver_iterm {net} {
 # Find the root net of a flop's clock through clock gates and buffers
 set ::scan_core_root [[[$block findInst u_clkrst/u_core_clock_mux] findITerm X] getNet]
 set ::scan_reg_root [[[$block findInst u_clkrst/u_reg_clock_mux] findITerm X] getNet]
+set ::scan_roots [dict create]
 proc clock_root {net} {
-  for {set depth 0} {$depth < 8} {incr depth} {
+  if {![dict exists $::scan_roots $net]} {
+    dict set ::scan_roots $net [clock_root_walk $net]
+  }
+  return [dict get $::scan_roots $net]
+}
+proc clock_root_walk {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
     if {$net eq $::scan_core_root || $net eq $::scan_reg_root} {
       return $net
     }
@@ -43,6 +52,162 @@ proc clock_root {net} {
   utl::error FLW 901 "scan_stitch: clock net [$net getName] reaches no clock mux"
 }
 
+# Read the crossing registers from the sign-off configuration
+proc crossing_registers {path} {
+  set file [open $path]
+  set names {}
+  set table ""
+  set text ""
+  foreach line [split [read $file] "\n"] {
+    set line [string trim $line]
+    if {$text eq "" && [regexp {^\[\[?([^]]+)\]\]?$} $line -> table]} {
+      continue
+    }
+    if {$table ne "crossing"} {
+      continue
+    }
+    if {$text eq "" && ![regexp {^(from|to)\s*=} $line]} {
+      continue
+    }
+    append text " $line"
+    if {[regexp {\]\s*(#.*)?$} $line]} {
+      foreach {match name} [regexp -all -inline {"([^"]*)"} $text] {
+        lappend names [string map {. /} $name]
+      }
+      set text ""
+    }
+  }
+  close $file
+  return $names
+}
+set crossing_file $::env(GDC_ROOT)/signoff/gdc.toml
+set ::scan_crossings [crossing_registers $crossing_file]
+if {[llength $::scan_crossings] == 0} {
+  utl::error FLW 902 "scan_stitch: no crossing registers read from $crossing_file"
+}
+
+# Split a CSV line, keeping commas inside quotes
+proc csv_fields {line} {
+  set fields {}
+  set field ""
+  set quoted 0
+  foreach char [split $line ""] {
+    if {$char eq "\""} {
+      set quoted [expr {!$quoted}]
+    } elseif {$char eq "," && !$quoted} {
+      lappend fields $field
+      set field ""
+    } else {
+      append field $char
+    }
+  }
+  return [lappend fields $field]
+}
+
+# Match a schedule pattern, with * as its only wildcard
+# Brackets in names stay literal, which string match would not allow.
+proc glob_regexp {pattern} {
+  set parts {}
+  foreach part [split $pattern *] {
+    lappend parts [regsub -all {[][\\.^$+?(){}|]} $part {\\&}]
+  }
+  return "^[join $parts .*]\$"
+}
+
+# Read the scheduled groups: the skew plan, or the written schedule until the plan exists
+set schedule_file $::env(GDC_ROOT)/constraints/skew_plan.csv
+if {![file exists $schedule_file]} {
+  set schedule_file $::env(GDC_ROOT)/constraints/skew_schedule.csv
+}
+set file [open $schedule_file]
+set rows [lsearch -all -inline -not -regexp [split [read $file] "\n"] {^\s*(#.*)?$}]
+close $file
+set header [csv_fields [lindex $rows 0]]
+set column [lsearch -regexp $header {^pattern(_or_pin|s)?$}]
+if {$column < 0} {
+  utl::error FLW 903 "scan_stitch: no pattern column in $schedule_file"
+}
+set ::scan_scheduled {}
+foreach row [lrange $rows 1 end] {
+  set fields [csv_fields $row]
+  if {[llength $fields] < [llength $header]} {
+    utl::error FLW 904 "scan_stitch: unparsed row in $schedule_file: $row"
+  }
+  foreach pattern [regexp -all -inline {\S+} [lindex $fields $column]] {
+    lappend ::scan_scheduled [glob_regexp $pattern]
+  }
+}
+puts "scan_stitch: [llength $::scan_crossings] crossing registers from [file tail $crossing_file],\
+  [llength $::scan_scheduled] scheduled patterns from [file tail $schedule_file]"
+
+# Whether a core-tree flop may drive scan_out
+# Synchroniser stages, crossing registers, the reset copies and scheduled
+# groups are left out: a tail must be an ordinary clk_core launch point.
+proc tail_allowed {name} {
+  set name [string map {\\ ""} $name]
+  set register [string map {. /} [regsub {\$_[A-Z0-9_]+_$} $name ""]]
+  set base [regsub {(\[[0-9]+\])+$} $register ""]
+  if {[string match u_clkrst/* $register] || [regexp {(^|/)u_\w+_sync/} $register]} {
+    return 0
+  }
+  if {$register in $::scan_crossings || $base in $::scan_crossings} {
+    return 0
+  }
+  foreach pattern $::scan_scheduled {
+    if {[regexp $pattern $name]} {
+      return 0
+    }
+  }
+  return 1
+}
+
+# Whether a flop captures data launched on the register tree
+# Its data and enable inputs are traced back through logic to the flops
+# that launch them, stopping at the SRAMs, which are on clk_core. The
+# capture registers of the crossings are named in the constraints, not in
+# the sign-off configuration. A cone too large to trace counts as a
+# crossing.
+proc captures_register_tree {inst} {
+  set pending {}
+  foreach pin {D DE} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm ne "NULL"} {
+      lappend pending [$iterm getNet]
+    }
+  }
+  set seen [dict create]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $seen $net]} {
+      continue
+    }
+    dict set seen $net 1
+    if {[dict size $seen] > 5000} {
+      return 1
+    }
+    set driver [driver_iterm $net]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set source [$driver getInst]
+    if {[dict exists $::scan_tree $source]} {
+      if {[dict get $::scan_tree $source] eq "register"} {
+        return 1
+      }
+      continue
+    }
+    if {[[$source getMaster] getType] eq "BLOCK" || [string match *sdlclkp* [[$source getMaster] getName]]} {
+      continue
+    }
+    foreach input [$source getITerms] {
+      if {[$input isInputSignal]} {
+        lappend pending [$input getNet]
+      }
+    }
+  }
+  return 0
+}
+
 # Collect the scan flops of each tree
 # Take the shift enable after its port buffer
 set scan_enable [[$block findBTerm scan_en] getNet]
@@ -52,31 +217,118 @@ if {[llength $enable_loads] == 1 && [string match sky130_fd_sc_hd__*buf* [[[[lin
 }
 set register_flops {}
 set core_flops {}
+set ::scan_tree [dict create]
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {![string match sky130_fd_sc_hd__sdf* $master] && ![string match sky130_fd_sc_hd__sedf* $master]} {
     continue
   }
-  set root [clock_root [[$inst findITerm CLK] getNet]]
-  lassign [$inst getLocation] x y
-  set band [expr {int($y / ($band_height * $dbu))}]
-  # Snake through bands, so that consecutive flops stay close
-  set key [expr {$band % 2 ? -$x : $x}]
-  set entry [list $band $key $inst]
-  if {$root eq $::scan_reg_root} {
-    lappend register_flops $entry
+  if {[clock_root [[$inst findITerm CLK] getNet]] eq $::scan_reg_root} {
+    lappend register_flops $inst
+    dict set ::scan_tree $inst register
   } else {
-    lappend core_flops $entry
+    lappend core_flops $inst
+    dict set ::scan_tree $inst core
   }
 }
-set ordered {}
-foreach group [list $register_flops $core_flops] {
-  foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $group]] {
-    lappend ordered [lindex $entry 2]
-  }
-}
-set total [llength $ordered]
+set total [expr {[llength $register_flops] + [llength $core_flops]}]
 puts "scan_stitch: [llength $register_flops] register-tree and [llength $core_flops] core-tree flops"
+
+# Choose each chain's tail, the allowed core-tree flop nearest its scan_out pin
+proc box_centre {box} {
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set candidates {}
+foreach inst $core_flops {
+  if {[tail_allowed [$inst getName]]} {
+    lappend candidates $inst
+  }
+}
+
+set tails {}
+set origin_x 0
+set origin_y 0
+set report [open $::env(GDC_REPORTS)/scan_chains.txt w]
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  lassign [box_centre [[lindex [[$block findBTerm "scan_out\[$chain\]"] getBPins] 0] getBBox]] pin_x pin_y
+  incr origin_x $pin_x
+  incr origin_y $pin_y
+  set nearest {}
+  foreach inst $candidates {
+    lassign [box_centre [$inst getBBox]] x y
+    lappend nearest [list [expr {abs($x - $pin_x) + abs($y - $pin_y)}] $inst]
+  }
+  set best NULL
+  foreach entry [lsort -integer -index 0 $nearest] {
+    lassign $entry best_distance inst
+    if {![captures_register_tree $inst]} {
+      set best $inst
+      break
+    }
+    set candidates [lsearch -all -inline -not -exact $candidates $inst]
+  }
+  if {$best eq "NULL"} {
+    utl::error FLW 905 "scan_stitch: no core-tree flop may end chain $chain"
+  }
+  set candidates [lsearch -all -inline -not -exact $candidates $best]
+  lappend tails $best
+  set reach [expr {$best_distance / double($dbu)}]
+  puts $report [format "chain %d tail %s at (%.2f %.2f) um, %.1f um from scan_out\[%d\]" $chain [$best getName] \
+    {*}[lmap value [box_centre [$best getBBox]] {expr {$value / double($dbu)}}] $reach $chain]
+  if {$reach > $tail_reach} {
+    utl::warn FLW 906 [format "scan_stitch: chain %d tail %s is %.1f um from its scan_out pin, over %.0f um" \
+      $chain [$best getName] $reach $tail_reach]
+  }
+}
+
+# Split the other core-tree flops into sectors around the scan_out pins
+# Each sector is walked in rings from its far end toward the pins, turning
+# at the end of each ring, so every chain closes near its own tail.
+set origin_x [expr {$origin_x / double($chain_count)}]
+set origin_y [expr {$origin_y / double($chain_count)}]
+set ring_dbu [expr {$ring_width * $dbu}]
+set polar {}
+foreach inst $core_flops {
+  if {$inst in $tails} {
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set angle [expr {atan2($origin_y - $y, $x - $origin_x)}]
+  set ring [expr {int(hypot($x - $origin_x, $origin_y - $y) / $ring_dbu)}]
+  lappend polar [list $ring $angle $inst]
+}
+set polar [lsort -real -index 1 $polar]
+
+# Lengths differ by one at most; chain 0 also carries the register tree
+set register_order {}
+foreach inst $register_flops {
+  lassign [$inst getLocation] x y
+  set band [expr {int($y / $ring_dbu)}]
+  lappend register_order [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+}
+set register_order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $register_order]] {lindex $entry 2}]
+set chains {}
+set start 0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
+  set head {}
+  if {$chain == 0} {
+    set head $register_order
+  }
+  set count [expr {$length - [llength $head] - 1}]
+  if {$count < 0} {
+    utl::error FLW 907 "scan_stitch: chain $chain is too short for its [llength $head] register-tree flops"
+  }
+  set sector {}
+  foreach entry [lrange $polar $start [expr {$start + $count - 1}]] {
+    lassign $entry ring angle inst
+    lappend sector [list $ring [expr {$ring % 2 ? -$angle : $angle}] $inst]
+  }
+  incr start $count
+  set body [lmap entry [lsort -integer -decreasing -index 0 [lsort -real -index 1 $sector]] {lindex $entry 2}]
+  lappend chains [concat $head $body [list [lindex $tails $chain]]]
+}
+set ordered [concat {*}$chains]
 
 # Buffer the shift enable along the chain order
 # A tree of local buffers, 32 flops to a leaf and 16 leaves to a branch,
@@ -118,26 +370,10 @@ for {set first 0} {$first < [llength $leaf_inputs]} {incr first 16} {
   $branch connect $scan_enable
 }
 
-# Cut the order into chains whose lengths differ by one at most
-set start 0
+# Stitch each chain from its scan_in
 set lockups 0
-set report [open $::env(GDC_REPORTS)/scan_chains.txt w]
 for {set chain 0} {$chain < $chain_count} {incr chain} {
-  set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
-  set members [lrange $ordered $start [expr {$start + $length - 1}]]
-  incr start $length
-
-  # Keep a synchroniser's first stage off the chain's end
-  set last [expr {$length - 1}]
-  while {[string match *stage1_reg* [[lindex $members $last] getName]]} {
-    incr last -1
-  }
-  if {$last != $length - 1} {
-    set tail [lindex $members $last]
-    set members [lreplace $members $last $last]
-    lappend members $tail
-  }
-
+  set members [lindex $chains $chain]
   set previous_net [[$block findBTerm "scan_in\[$chain\]"] getNet]
   set previous_inst NULL
   foreach inst $members {
@@ -160,17 +396,15 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set previous_inst $inst
   }
 
-  # Drive scan_out from the chain's last flop through the port's own buffer
+  # Drive scan_out from the tail through the port's own buffer
   set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
   set driver [driver_iterm $port_net]
   set driver_inst [$driver getInst]
   set buffer_input [$driver_inst findITerm A]
   if {[string match sky130_fd_sc_hd__buf* [[$driver_inst getMaster] getName]]} {
-    set tie_net [$buffer_input getNet]
     $buffer_input disconnect
     $buffer_input connect $previous_net
   } else {
-    set tie_net NULL
     $driver disconnect
     set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sky130_fd_sc_hd__buf_2] "scan_out_buffer_$chain"]
     $buffer setLocation {*}[$previous_inst getLocation]
@@ -178,7 +412,7 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     [$buffer findITerm A] connect $previous_net
     [$buffer findITerm X] connect $port_net
   }
-  puts $report "chain $chain length $length first [[lindex $members 0] getName] last [[lindex $members end] getName]"
+  puts $report "chain $chain length [llength $members] first [[lindex $members 0] getName] last [[lindex $members end] getName]"
 }
 close $report
 
