@@ -1,0 +1,293 @@
+# gdc clock trunks, taps and branch heads
+
+source $::env(GDC_ROOT)/flow/lib/placement_padding.tcl
+source $::env(GDC_ROOT)/flow/lib/clock_trim.tcl
+source $::env(GDC_ROOT)/flow/gdc/clock_ports.tcl
+
+# The flow sources this file inside a procedure; the helpers below read
+# these as globals.
+global plan_groups cluster_count cluster_span cell_count
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+# Skew plan
+# Rows: name, patterns (macro clock pins or register names, * the only
+# wildcard), planned offset at ss in ns, reason.
+set plan_file $::env(GDC_ROOT)/constraints/skew_plan.csv
+if {[info exists ::env(GDC_SKEW_PLAN)] && $::env(GDC_SKEW_PLAN) ne ""} {
+  set plan_file $::env(GDC_SKEW_PLAN)
+}
+if {![file exists $plan_file]} {
+  utl::error FLW 912 "clock_trunk: no skew plan $plan_file"
+}
+
+proc clock_csv_fields {line} {
+  set fields {}
+  set field ""
+  set quoted 0
+  foreach char [split $line ""] {
+    if {$char eq "\"" } {
+      set quoted [expr {!$quoted}]
+    } elseif {$char eq "," && !$quoted} {
+      lappend fields [string trim $field]
+      set field ""
+    } else {
+      append field $char
+    }
+  }
+  lappend fields [string trim $field]
+  return $fields
+}
+
+proc clock_glob_regexp {pattern} {
+  set parts {}
+  foreach part [split $pattern *] {
+    lappend parts [regsub -all {[][\\.^$+?(){}|]} $part {\\&}]
+  }
+  return "^[join $parts .*]\$"
+}
+
+set plan_pins [dict create]
+set plan_groups {}
+set handle [open $plan_file]
+set header ""
+while {[gets $handle line] >= 0} {
+  if {[string trim $line] eq "" || [string match "#*" $line]} {
+    continue
+  }
+  set fields [clock_csv_fields $line]
+  if {$header eq ""} {
+    set header $fields
+    if {[lrange $header 0 2] ne {name patterns ss_ns}} {
+      utl::error FLW 913 "clock_trunk: $plan_file header is not name,patterns,ss_ns,reason"
+    }
+    continue
+  }
+  lassign $fields name patterns offset
+  if {![string is double -strict $offset]} {
+    utl::error FLW 914 "clock_trunk: unparsed offset in $plan_file: $line"
+  }
+  foreach pattern $patterns {
+    if {[string first * $pattern] < 0} {
+      dict set plan_pins $pattern [list $name $offset]
+    } else {
+      lappend plan_groups [list $name $offset [clock_glob_regexp $pattern]]
+    }
+  }
+}
+close $handle
+puts "clock_trunk: plan $plan_file, [dict size $plan_pins] pins and [llength $plan_groups] register patterns"
+
+proc clock_plan_group {iterm} {
+  set name [string map {\\ ""} [[$iterm getInst] getName]]
+  foreach group $::plan_groups {
+    if {[regexp [lindex $group 2] $name]} {
+      return [lrange $group 0 1]
+    }
+  }
+  return {"" 0}
+}
+
+# Split sinks into leaf clusters by halving the longer side
+set cluster_count 200
+set cluster_span [expr {400 * $dbu}]
+proc clock_clusters {items} {
+  if {[llength $items] == 0} {
+    return {}
+  }
+  set xs [lsort -integer [lmap item $items {lindex $item 1}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 2}]]
+  set width [expr {[lindex $xs end] - [lindex $xs 0]}]
+  set height [expr {[lindex $ys end] - [lindex $ys 0]}]
+  if {[llength $items] <= $::cluster_count && max($width, $height) <= $::cluster_span} {
+    return [list $items]
+  }
+  set axis [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $axis $items]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [clock_clusters [lrange $sorted 0 [expr {$half - 1}]]] [clock_clusters [lrange $sorted $half end]]]
+}
+
+proc clock_centre {items} {
+  set xs [lsort -integer [lmap item $items {lindex $item 1}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 2}]]
+  set middle [expr {[llength $items] / 2}]
+  return [list [lindex $xs $middle] [lindex $ys $middle]]
+}
+
+# Tree structure
+# At ss every buffer level costs 0.35 to 0.5 ns, so the trunk is one level
+# deep: every branch driver stands beside the mux and drives its own wire
+# to its registers, where the kit builder adds the leaf levels. The mux
+# drives one head buffer beside it, since its own drive at ss took 0.9 ns
+# into the root buffers and gates of run r06's first tree. Ungated
+# clusters have one trunk driver each, on root buffers beside the mux. A
+# clock gate drives one leaf buffer for each of its clusters, so its
+# branch has one level more, and hangs on the head itself. Macro clock
+# pins get a driver beside the mux and a trimmed buffer at the pin; early
+# ones hang on a root buffer of their own. The drivers of long wires are
+# trimmed between strong sizes only, to keep their slew.
+set early_offset -0.3
+set branches {}
+set leaf_nets {}
+set cell_count 0
+
+proc clock_add {master name input output x y} {
+  incr ::cell_count
+  return [clock_buffer $master $name $input $output $x $y]
+}
+
+proc clock_quadrant {x y} {
+  set core [[ord::get_db_block] getCoreArea]
+  set right [expr {$x >= ([$core xMin] + [$core xMax]) / 2}]
+  set top [expr {$y >= ([$core yMin] + [$core yMax]) / 2}]
+  return [expr {$right + 2 * $top}]
+}
+
+foreach tree {core reg} {
+  set mux [$block findInst u_clkrst/u_${tree}_clock_mux]
+  set mux_net [[$mux findITerm X] getNet]
+  lassign [clock_xy [$mux findITerm X]] mux_x mux_y
+  set centre [list $mux_x $mux_y]
+
+  # Sinks of the mux
+  set gates {}
+  set registers {}
+  set macro_pins {}
+  foreach iterm [$mux_net getITerms] {
+    if {[$iterm getInst] eq $mux} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+      lappend macro_pins $iterm
+    } elseif {[string match *dlclkp* [$master getName]]} {
+      lappend gates [$iterm getInst]
+    } else {
+      lappend registers $iterm
+    }
+    $iterm disconnect
+  }
+
+  # Head buffer, then root buffers beside the mux, one for each quadrant
+  set head_net [clock_net clock_${tree}_head]
+  clock_add sky130_fd_sc_hd__clkbuf_16 clock_${tree}_head $mux_net $head_net {*}$centre
+  set roots {}
+  foreach quadrant [expr {$tree eq "core" ? {0 1 2 3} : {0}}] {
+    set net [clock_net clock_${tree}_root_$quadrant]
+    clock_add sky130_fd_sc_hd__clkbuf_16 clock_${tree}_root_$quadrant $head_net $net {*}$centre
+    lappend roots $net
+  }
+  set early_root ""
+  foreach iterm $macro_pins {
+    set pin [string map {\\ ""} [clock_pin_name $iterm]]
+    if {$early_root eq "" && [dict exists $plan_pins $pin] && [lindex [dict get $plan_pins $pin] 1] <= $early_offset} {
+      set early_root [clock_net clock_${tree}_root_[llength $roots]]
+      clock_add sky130_fd_sc_hd__clkbuf_16 clock_${tree}_root_[llength $roots] $head_net $early_root {*}$centre
+    }
+  }
+  proc clock_root {roots x y} {
+    return [lindex $roots [expr {[llength $roots] > 1 ? [clock_quadrant $x $y] : 0}]]
+  }
+  set trunk_index 0
+  set leaf_index 0
+
+  # Ungated registers by plan group, one trunk driver for each cluster
+  set by_group [dict create]
+  foreach iterm $registers {
+    lassign [clock_xy $iterm] x y
+    lassign [clock_plan_group $iterm] group offset
+    dict lappend by_group [list $group $offset] [list $iterm $x $y]
+  }
+  dict for {key items} $by_group {
+    lassign $key group offset
+    foreach cluster [clock_clusters $items] {
+      set name clock_${tree}_trunk_$trunk_index
+      set net [clock_net $name]
+      lassign [clock_centre $cluster] x y
+      clock_add sky130_fd_sc_hd__clkbuf_16 $name [clock_root $roots $x $y] $net {*}$centre
+      foreach item $cluster {
+        [lindex $item 0] connect $net
+      }
+      lappend leaf_nets $name
+      set label [expr {$group eq "" ? "${tree}_registers_$trunk_index" : "${group}_$trunk_index"}]
+      lappend branches [list $label $tree $offset [list $name] $name strong]
+      incr trunk_index
+    }
+  }
+
+  # Clock gates beside the mux, each with a leaf buffer for each cluster
+  foreach gate $gates {
+    set gated [[$gate findITerm GCLK] getNet]
+    set gate_name [string map {\\ "" /u_cell ""} [$gate getName]]
+    set items {}
+    foreach iterm [$gated getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend items [list $iterm {*}[clock_xy $iterm]]
+        $iterm disconnect
+      }
+    }
+    set by_group [dict create]
+    foreach item $items {
+      lassign [clock_plan_group [lindex $item 0]] group offset
+      dict lappend by_group [list $group $offset] $item
+    }
+    [$gate findITerm CLK] connect $head_net
+    clock_place $gate {*}$centre
+
+    # Each group of the gate gets leaf buffers of its own beside it
+    dict for {key group_items} $by_group {
+      lassign $key group offset
+      foreach cluster [clock_clusters $group_items] {
+        set leaf clock_${tree}_leaf_$leaf_index
+        set leaf_net [clock_net $leaf]
+        clock_add sky130_fd_sc_hd__clkbuf_16 $leaf $gated $leaf_net {*}$centre
+        foreach item $cluster {
+          [lindex $item 0] connect $leaf_net
+        }
+        lappend leaf_nets $leaf
+        set label [expr {$group eq "" ? "${gate_name}_$leaf_index" : "${group}_$leaf_index"}]
+        lappend branches [list $label $tree $offset [list $leaf] $leaf strong]
+        incr leaf_index
+      }
+    }
+  }
+
+  # Macro clock pins, each on a branch of its own
+  foreach iterm $macro_pins {
+    set pin [string map {\\ ""} [clock_pin_name $iterm]]
+    set offset 0
+    set label $pin
+    if {[dict exists $plan_pins $pin]} {
+      lassign [dict get $plan_pins $pin] label offset
+    }
+    lassign [clock_xy $iterm] x y
+    set head clock_${tree}_trunk_$trunk_index
+    set trunk_net [clock_net $head]
+    set attach [expr {$offset <= $early_offset ? $early_root : [clock_root $roots $x $y]}]
+    clock_add sky130_fd_sc_hd__clkbuf_16 $head $attach $trunk_net {*}$centre
+    incr trunk_index
+    set leaf clock_${tree}_leaf_$leaf_index
+    set leaf_net [clock_net $leaf]
+    set master [expr {$offset <= $early_offset ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkdlybuf4s50_2"}]
+    clock_add $master $leaf $trunk_net $leaf_net $x $y
+    incr leaf_index
+    $iterm connect $leaf_net
+    lappend branches [list $label $tree $offset [list $leaf] $leaf any]
+  }
+  puts "clock_trunk: $tree tree, [llength $roots] root buffers, $trunk_index trunk drivers, [llength $gates] clock gates, $leaf_index leaf buffers, [llength $macro_pins] macro clock pins"
+}
+global_connect
+clock_branches_save $branches
+
+# Legalise the tree's cells and hold them while the builder runs
+# The builder moves the drivers of the nets it is given towards their
+# sinks, which would stretch the root nets across the core.
+detailed_placement
+clock_cells_status FIRM
+puts "clock_trunk: $cell_count clock cells added, [llength $branches] branches, [llength $leaf_nets] nets for the tree builder"
+
+# Tree builder on the leaf nets only
+set ::env(CTS_ARGS) "$::env(CTS_ARGS) -clk_nets {$leaf_nets}"

@@ -1,0 +1,530 @@
+# Clock tree cells and branch trim
+
+# The tree's branches are kept on the block as a string property, one list
+# per branch: name tree offset_ns {trim cells} driver. The driver is the
+# cell whose output leads to the branch's clock pins.
+
+set ::clock_trim_masters {
+  sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_4
+  sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
+  sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
+}
+set ::clock_trim_strong {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
+set ::clock_trim_tolerance 0.03
+
+proc clock_master {name} {
+  return [[ord::get_db] findMaster $name]
+}
+
+# Place a cell near a point, out of macros, on a row
+proc clock_place {inst x y} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set row [lindex [$block getRows] 0]
+  set site_width [[$row getSite] getWidth]
+  set row_height [[$row getSite] getHeight]
+  set halo [expr {8 * $row_height}]
+  if {![info exists ::clock_macro_boxes]} {
+    set ::clock_macro_boxes {}
+    foreach macro [$block getInsts] {
+      if {[[$macro getMaster] isBlock]} {
+        set box [$macro getBBox]
+        lappend ::clock_macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  foreach box $::clock_macro_boxes {
+    lassign $box x0 y0 x1 y1
+    set x0 [expr {$x0 - $halo}]
+    set x1 [expr {$x1 + $halo}]
+    set y0 [expr {$y0 - $halo}]
+    set y1 [expr {$y1 + $halo}]
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+        [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+      set options {}
+      foreach move $moves {
+        lassign $move distance mx my
+        if {$mx > [$core xMin] && $mx < [$core xMax] - 20 * $site_width && $my > [$core yMin] && $my < [$core yMax] - $row_height} {
+          lappend options $move
+        }
+      }
+      lassign [lindex [lsort -real -index 0 $options] 0] distance x y
+    }
+  }
+  set x [expr {max([$core xMin], min($x, [$core xMax] - [[$inst getMaster] getWidth]))}]
+  set y [expr {max([$core yMin], min($y, [$core yMax] - $row_height))}]
+  set x [expr {[$core xMin] + (($x - [$core xMin]) / $site_width) * $site_width}]
+  set y [expr {[$core yMin] + (($y - [$core yMin]) / $row_height) * $row_height}]
+  if {![info exists ::clock_row_orients]} {
+    set ::clock_row_orients [dict create]
+    foreach row [$block getRows] {
+      dict set ::clock_row_orients [[$row getBBox] yMin] [$row getOrient]
+    }
+  }
+  set y [expr {int($y)}]
+  set orient [expr {[dict exists $::clock_row_orients $y] ? [dict get $::clock_row_orients $y] : "R0"}]
+  $inst setOrient $orient
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
+  $inst setPlacementStatus PLACED
+}
+
+# Scripted clock cells and the clock gates
+proc clock_cells {} {
+  set cells {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^clock_(port|core|reg)_} [$inst getName]] || [string match *dlclkp* [[$inst getMaster] getName]]} {
+      lappend cells $inst
+    }
+  }
+  return $cells
+}
+
+proc clock_cells_status {status} {
+  foreach inst [clock_cells] {
+    $inst setPlacementStatus $status
+  }
+}
+
+proc clock_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  $net setSigType CLOCK
+  return $net
+}
+
+# Add a clock buffer from one net to another
+proc clock_buffer {master name input output x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [clock_master $master] $name]
+  [$inst findITerm A] connect $input
+  [$inst findITerm X] connect $output
+  clock_place $inst $x $y
+  return $inst
+}
+
+proc clock_output {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_pin_name {iterm} {
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc clock_xy {iterm} {
+  set xy [$iterm getAvgXY]
+  if {[lindex $xy 0]} {
+    return [lrange $xy 1 2]
+  }
+  set box [[$iterm getInst] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Clock pins below a cell, through buffers only
+proc clock_leaf_pins {inst} {
+  set pins {}
+  set queue [list [[clock_output $inst] getNet]]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set master [[$iterm getInst] getMaster]
+      if {[regexp {^sky130_fd_sc_hd__(clkbuf|buf|clkdlybuf4s)} [$master getName]]} {
+        set output [[clock_output [$iterm getInst]] getNet]
+        if {$output ne "NULL"} {
+          lappend queue $output
+        }
+      } elseif {[$master isBlock]} {
+        # Time a macro clock pin at its driver's output, a few microns
+        # away: its own arrival was not updated after a resize in the
+        # flow's two-corner session.
+        lappend pins [get_pins [clock_pin_name [$net getFirstOutput]]]
+      } else {
+        lappend pins [get_pins [clock_pin_name $iterm]]
+      }
+    }
+  }
+  return $pins
+}
+
+proc clock_mean {pins} {
+  set total 0.0
+  set count 0
+  foreach pin $pins {
+    set arrival [get_property $pin arrival_max_rise]
+    if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+      set total [expr {$total + $arrival}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    return ""
+  }
+  return [expr {$total / $count}]
+}
+
+# Branch records on the block
+proc clock_branches_save {branches} {
+  set block [ord::get_db_block]
+  set property [odb::dbStringProperty_find $block gdc_clock_branches]
+  if {$property ne "NULL" && $property ne ""} {
+    odb::dbProperty_destroy $property
+  }
+  odb::dbStringProperty_create $block gdc_clock_branches $branches
+}
+
+proc clock_branches_load {} {
+  set property [odb::dbStringProperty_find [ord::get_db_block] gdc_clock_branches]
+  if {$property eq "NULL" || $property eq ""} {
+    utl::error FLW 911 "clock_trim: the database has no clock branch records"
+  }
+  return [$property getValue]
+}
+
+proc clock_mux_arrival {tree} {
+  return [get_property [get_pins u_clkrst/u_${tree}_clock_mux/X] arrival_max_rise]
+}
+
+# Arrival of every branch after its mux, in ns
+proc clock_branch_means {branches pin_lists} {
+  set means {}
+  foreach branch $branches pins $pin_lists {
+    set tree [lindex $branch 1]
+    set mean [clock_mean $pins]
+    dict set means [lindex $branch 0] [expr {$mean eq "" ? "" : $mean - [clock_mux_arrival $tree]}]
+  }
+  return $means
+}
+
+# Reference arrival: the level that three quarters of the core tree's
+# unscheduled clock pins reach at their fastest. Branches can be slowed
+# with little harm, while a late branch stays late, so the reference sits
+# above the mean.
+proc clock_reference {branches pin_lists means} {
+  set levels {}
+  set total 0
+  foreach branch $branches pins $pin_lists {
+    lassign $branch name tree offset
+    if {$tree ne "core" || $offset != 0 || [dict get $means $name] eq ""} {
+      continue
+    }
+    lappend levels [list [dict get $means $name] [llength $pins]]
+    incr total [llength $pins]
+  }
+  set count 0
+  foreach level [lsort -real -index 0 $levels] {
+    incr count [lindex $level 1]
+    if {$count >= 0.75 * $total} {
+      return [lindex $level 0]
+    }
+  }
+  return [lindex [lindex [lsort -real -index 0 $levels] end] 0]
+}
+
+# Put a delay cell in front of a branch's first trim cell
+proc clock_insert_delay {inst} {
+  set input [$inst findITerm A]
+  set net [$input getNet]
+  set name [$inst getName]_delay
+  set index 0
+  while {[[ord::get_db_block] findInst ${name}_$index] ne "NULL"} {
+    incr index
+  }
+  set delay_net [clock_net ${name}_$index]
+  set location [$inst getLocation]
+  set cell [odb::dbInst_create [ord::get_db_block] [clock_master sky130_fd_sc_hd__clkdlybuf4s25_2] ${name}_$index]
+  $input disconnect
+  [$cell findITerm A] connect $net
+  [$cell findITerm X] connect $delay_net
+  $input connect $delay_net
+  $cell setLocation {*}$location
+  $cell setPlacementStatus PLACED
+  return $cell
+}
+
+# Walk one cell through its masters towards the target; return the error
+proc clock_walk {inst masters pins mux target error} {
+  set index [lsearch $masters [[$inst getMaster] getName]]
+  if {$index < 0} {
+    set index 0
+    $inst swapMaster [clock_master [lindex $masters 0]]
+    set error [expr {[clock_mean $pins] - $mux - $target}]
+  }
+  set best [list [expr {abs($error)}] $index $error]
+  set step [expr {$error < 0 ? 1 : -1}]
+  while {abs($error) > $::clock_trim_tolerance} {
+    incr index $step
+    if {$index < 0 || $index >= [llength $masters]} {
+      break
+    }
+    $inst swapMaster [clock_master [lindex $masters $index]]
+    set error [expr {[clock_mean $pins] - $mux - $target}]
+    if {abs($error) < [lindex $best 0]} {
+      set best [list [expr {abs($error)}] $index $error]
+    }
+    if {($step > 0 && $error >= 0) || ($step < 0 && $error <= 0)} {
+      break
+    }
+  }
+  $inst swapMaster [clock_master [lindex $masters [lindex $best 1]]]
+  return [lindex $best 2]
+}
+
+# Resize each branch's trim cells until its arrival after the mux lands on
+# the reference plus its offset. A branch that stays early after resizing
+# gets delay cells in front, on the driver's light input side, since a
+# weak driver on a long wire would break the slew limits. The trim is
+# timed in functional mode.
+proc clock_trim {{reference ""}} {
+  set block [ord::get_db_block]
+  set branches [clock_branches_load]
+  set pin_lists {}
+  foreach branch $branches {
+    lappend pin_lists [clock_leaf_pins [$block findInst [lindex $branch 4]]]
+  }
+  # In shift both muxes pass tclk, so the register tree's branches are
+  # held to the core tree's arrival from tclk, not from their own mux.
+  set_case_analysis 1 [get_ports scan_mode]
+  set mux_skew [expr {[clock_mux_arrival core] - [clock_mux_arrival reg]}]
+  set_case_analysis 0 [get_ports scan_mode]
+  set means [clock_branch_means $branches $pin_lists]
+  if {$reference eq ""} {
+    set reference [clock_reference $branches $pin_lists $means]
+  }
+  puts [format "clock_trim: reference %.3f ns after the mux, %d branches; the register tree %+.3f ns for the muxes in shift" \
+    $reference [llength $branches] $mux_skew]
+  set misses 0
+  set added 0
+  set trimmed {}
+  foreach branch $branches pins $pin_lists {
+    lassign $branch name tree offset cells driver drive
+    set masters [expr {$drive eq "strong" ? $::clock_trim_strong : $::clock_trim_masters}]
+    set target [expr {$reference + $offset + ($tree eq "reg" ? $mux_skew : 0)}]
+    set mux [clock_mux_arrival $tree]
+    set error [expr {[clock_mean $pins] - $mux - $target}]
+    set before $error
+    foreach cell_name $cells {
+      if {abs($error) <= $::clock_trim_tolerance} {
+        break
+      }
+      set inst [$block findInst $cell_name]
+      set error [clock_walk $inst [expr {[string match *_delay_* $cell_name] ? $::clock_trim_masters : $masters}] $pins $mux $target $error]
+    }
+    while {$error < -0.1 && [llength $cells] && $added < 200} {
+      set delay [clock_insert_delay [$block findInst [lindex $cells 0]]]
+      incr added
+      set cells [linsert $cells 0 [$delay getName]]
+      set error [expr {[clock_mean $pins] - $mux - $target}]
+      set error [clock_walk $delay $::clock_trim_masters $pins $mux $target $error]
+      set error [clock_walk [$block findInst [lindex $cells 1]] $masters $pins $mux $target $error]
+    }
+    set mark [expr {abs($error) <= 0.1 ? "" : " (off)"}]
+    if {$mark ne ""} {
+      incr misses
+    }
+    lappend trimmed [lreplace $branch 3 3 $cells]
+    puts [format "clock_trim: %-28s %-4s offset %+.2f: %+.3f -> %+.3f ns%s" $name $tree $offset $before $error $mark]
+  }
+  clock_branches_save $trimmed
+  unset_case_analysis [get_ports scan_mode]
+  puts "clock_trim: $added delay cells added, $misses branches more than 0.1 ns off their offset"
+  return $reference
+}
+
+# Scripted nets above the leaf trees: port chains, mux outputs, root nets
+# and the long wires from the trunk drivers and the gates' leaf buffers
+proc clock_trunk_nets {} {
+  set block [ord::get_db_block]
+  set nets {}
+  foreach net [$block getNets] {
+    if {[regexp {^clock_(port_.*|(core|reg)_(head|(root|trunk|leaf)_[0-9]+))$} [$net getName]]} {
+      lappend nets $net
+    }
+  }
+  foreach tree {core reg} {
+    lappend nets [[[$block findInst u_clkrst/u_${tree}_clock_mux] findITerm X] getNet]
+  }
+  return $nets
+}
+
+# Cells from the branch's trunk net down to its driver
+proc clock_branch_cells {driver} {
+  set cells [list $driver]
+  set inst $driver
+  while {1} {
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm CLK]
+    }
+    set net [$input getNet]
+    if {[regexp {^clock_(core|reg)_(head|root_[0-9]+)$} [$net getName]] || [$net getName] in {core_clock reg_clock}} {
+      return [list [$net getName] $cells]
+    }
+    set inst [[$net getFirstOutput] getInst]
+    set cells [linsert $cells 0 $inst]
+  }
+}
+
+proc clock_arrival {pin} {
+  return [get_property [get_pins $pin] arrival_max_rise]
+}
+
+# Latency by segment at the loaded slow corner, both trees and modes
+proc clock_latency_table {path} {
+  set block [ord::get_db_block]
+  set branches [clock_branches_load]
+  set lines {}
+  lappend lines "# Clock latency by segment in ns, late rise arrivals at the slow corner with the flow's derates,"
+  lappend lines "# parasitics estimated from placement. Written by flow/lib/clock_trim.tcl (clock_latency_table)."
+  foreach mode {func shift} {
+    set_case_analysis [expr {$mode eq "func" ? 0 : 1}] [get_ports scan_mode]
+    foreach tree {core reg} {
+      set port [expr {$mode eq "shift" ? "tclk" : ($tree eq "core" ? "clk_core" : "hclk")}]
+      set mux u_clkrst/u_${tree}_clock_mux
+      set mux_in [clock_arrival $mux/[expr {$mode eq "func" ? "A0" : "A1"}]]
+      set mux_out [clock_arrival $mux/X]
+      set head_out [clock_arrival clock_${tree}_head/X]
+      set root_out [clock_arrival clock_${tree}_root_0/X]
+      lappend lines ""
+      lappend lines "$mode mode, $tree tree, from port $port"
+      lappend lines [format "  %-44s %7.3f" "port, port buffer and wire to the mux" $mux_in]
+      lappend lines [format "  %-44s %7.3f" "mux" [expr {$mux_out - $mux_in}]]
+      lappend lines [format "  %-44s %7.3f" "head buffer" [expr {$head_out - $mux_out}]]
+      lappend lines [format "  %-44s %7.3f" "root buffer (the first)" [expr {$root_out - $head_out}]]
+      set groups [dict create]
+      foreach branch $branches {
+        lassign $branch name branch_tree offset trim driver
+        if {$branch_tree ne $tree} {
+          continue
+        }
+        lassign [clock_branch_cells [$block findInst $driver]] attach cells
+        set head [lindex $cells 0]
+        set head_in [clock_arrival "[$head getName]/[expr {[$head findITerm A] ne "NULL" ? "A" : "CLK"}]"]
+        set head_out [clock_arrival "[$head getName]/[[[clock_output $head] getMTerm] getName]"]
+        set pins [clock_leaf_pins [$block findInst $driver]]
+        set sink_mean [clock_mean $pins]
+        set kind [expr {[string match *_root_* $attach] ? "root" : "mux"}]
+        set key [list $kind [expr {$offset == 0 ? "unscheduled" : "scheduled"}]]
+        foreach value [list [llength $pins] [expr {[llength $pins] * ($head_in - $mux_out)}] \
+          [expr {[llength $pins] * ($head_out - $head_in)}] [expr {[llength $pins] * ($sink_mean - $head_out)}] \
+          [expr {[llength $pins] * $sink_mean}]] field {count trunk head leaf total} {
+          dict set groups $key $field [expr {([dict exists $groups $key $field] ? [dict get $groups $key $field] : 0) + $value}]
+        }
+      }
+      dict for {key values} $groups {
+        lassign $key kind schedule
+        set count [dict get $values count]
+        if {$count == 0} {
+          continue
+        }
+        lappend lines "  $schedule branches on the [dict get {root "root buffers" mux "mux output"} $kind], $count clock pins, means:"
+        if {$kind eq "root"} {
+          lappend lines [format "    %-42s %7.3f" "head and root buffers" [expr {[dict get $values trunk] / $count}]]
+          lappend lines [format "    %-42s %7.3f" "trunk driver and its wire" [expr {[dict get $values head] / $count}]]
+        } else {
+          lappend lines [format "    %-42s %7.3f" "head buffer" [expr {[dict get $values trunk] / $count}]]
+          lappend lines [format "    %-42s %7.3f" "clock gate" [expr {[dict get $values head] / $count}]]
+        }
+        lappend lines [format "    %-42s %7.3f" "leaf buffers, wires and leaf tree" [expr {[dict get $values leaf] / $count}]]
+        lappend lines [format "    %-42s %7.3f" "arrival at the clock pins" [expr {[dict get $values total] / $count}]]
+      }
+    }
+    # Registers of both trees under this mode's clocks
+    foreach clock [expr {$mode eq "func" ? {clk_core hclk} : {tclk}}] {
+      set arrivals {}
+      foreach pin [all_registers -clock [get_clocks $clock] -edge_triggered -clock_pins] {
+        set arrival [get_property $pin arrival_max_rise]
+        if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+          lappend arrivals $arrival
+        }
+      }
+      set arrivals [lsort -real $arrivals]
+      set total 0.0
+      foreach arrival $arrivals {
+        set total [expr {$total + $arrival}]
+      }
+      lappend lines ""
+      lappend lines [format "$mode mode, %s registers: %d, mean %.3f, earliest %.3f, latest %.3f ns" $clock \
+        [llength $arrivals] [expr {$total / [llength $arrivals]}] [lindex $arrivals 0] [lindex $arrivals end]]
+    }
+    unset_case_analysis [get_ports scan_mode]
+  }
+  set handle [open $path w]
+  puts $handle [join $lines \n]
+  close $handle
+  puts [join $lines \n]
+}
+
+# Take out the root buffer that the kit builder puts at the top of each
+# leaf net: the branch driver already stands there and drives the leaf
+# tree's first level, and the extra buffer costs 0.45 ns at ss.
+proc clock_collapse_roots {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach branch [clock_branches_load] {
+    set driver [$block findInst [lindex $branch 4]]
+    set net [[clock_output $driver] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match clkbuf_0_* [$buffer getName]]} {
+      continue
+    }
+    set below [[clock_output $buffer] getNet]
+    set moved {}
+    foreach iterm [$below getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend moved $iterm
+      }
+    }
+    odb::dbInst_destroy $buffer
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbNet_destroy $below
+    incr removed
+  }
+  puts "clock_trim: $removed leaf tree root buffers taken out"
+}
+
+# Trim again on the current parasitics, after global route or in an ECO
+# The reference is then the present mean of the core tree's unscheduled
+# clock pins, so that every branch returns to its offset from it. The
+# caller legalises and reroutes the resized and added cells.
+proc clock_retrim {} {
+  set block [ord::get_db_block]
+  set branches [clock_branches_load]
+  set pin_lists {}
+  foreach branch $branches {
+    lappend pin_lists [clock_leaf_pins [$block findInst [lindex $branch 4]]]
+  }
+  set_case_analysis 0 [get_ports scan_mode]
+  set means [clock_branch_means $branches $pin_lists]
+  unset_case_analysis [get_ports scan_mode]
+  set total 0.0
+  set count 0
+  foreach branch $branches pins $pin_lists {
+    lassign $branch name tree offset
+    if {$tree eq "core" && $offset == 0 && [dict get $means $name] ne ""} {
+      set total [expr {$total + [dict get $means $name] * [llength $pins]}]
+      incr count [llength $pins]
+    }
+  }
+  set reference [expr {$total / $count}]
+  clock_trim $reference
+  return [clock_trim $reference]
+}
