@@ -39,14 +39,16 @@ SYNTH_INPUTS := $(GDC_RTL_FILES) flow/gdc/setup.mk constraints/gdc_flow.sdc \
   scripts/sram_views.py
 FLOORPLAN_INPUTS := flow/gdc/setup.mk constraints/gdc_flow.sdc flow/lib/core_area.tcl \
   flow/gdc/floorplan.tcl flow/gdc/pdn.tcl flow/gdc/supplies.tcl flow/lib/scan_replace.tcl flow/lib/macro_check.tcl
-PLACE_INPUTS := flow/gdc/setup.mk flow/gdc/config.mk flow/gdc/backend.mk constraints/gdc_flow.sdc \
+PLACE_INPUTS := flow/gdc/setup.mk flow/gdc/config.mk flow/gdc/place.mk constraints/gdc_flow.sdc \
   flow/lib/placement_padding.tcl flow/lib/report_place.tcl \
   flow/gdc/global_place_post.tcl flow/gdc/clock_muxes.tcl flow/lib/scan_stitch.tcl \
-  flow/gdc/detail_place_pre.tcl
+  flow/gdc/detail_place_pre.tcl flow/lib/sram_ties.tcl
 
-CTS_INPUTS := flow/gdc/backend.mk flow/gdc/clock.tcl constraints/gdc_flow.sdc
-GRT_INPUTS := flow/gdc/backend.mk flow/gdc/global_route_pre.tcl
+CTS_INPUTS := flow/gdc/backend.mk flow/gdc/clock.tcl flow/gdc/clock_trunk.tcl flow/gdc/clock_ports.tcl \
+  flow/lib/clock_trim.tcl flow/lib/placement_padding.tcl constraints/skew_plan.csv constraints/gdc_flow.sdc
+GRT_INPUTS := flow/gdc/backend.mk flow/gdc/global_route_pre.tcl flow/gdc/global_route_post.tcl
 ROUTE_INPUTS := flow/gdc/backend.mk
+ECO_INPUTS := flow/gdc/eco.tcl constraints/gdc_flow.sdc $(wildcard flow/lib/clock_trim.tcl)
 FINAL_INPUTS := flow/gdc/backend.mk
 
 # Write the stamp only when the hash differs, so that its date moves only then
@@ -80,7 +82,10 @@ $(STAMPS)/grt.hash: $(STAMPS)/cts.hash $(GRT_INPUTS) FORCE
 $(STAMPS)/route.hash: $(STAMPS)/grt.hash $(ROUTE_INPUTS) FORCE
 	$(call write_stamp)
 
-$(STAMPS)/final.hash: $(STAMPS)/route.hash $(FINAL_INPUTS) FORCE
+$(STAMPS)/eco.hash: $(STAMPS)/route.hash $(ECO_INPUTS) FORCE
+	$(call write_stamp)
+
+$(STAMPS)/final.hash: $(STAMPS)/eco.hash $(FINAL_INPUTS) FORCE
 	$(call write_stamp)
 
 # Synthesis
@@ -124,17 +129,33 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.hash | $(RESULTS)/5_1_grt.odb
 	rm -f $(RESULTS)/5_2_* $(RESULTS)/5_3_* $(RESULTS)/5_route.* $(RESULTS)/6_*
 	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
+# ECO on the routed database
+# The routed and filled database stays as 5_3_fillcell.odb; the repaired
+# one replaces 5_route.odb, which the final stage reads.
+$(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.hash | $(RESULTS)/5_route.odb
+	rm -f $(RESULTS)/6_*
+	ECO_INPUT_ODB=$(RESULTS)/5_3_fillcell.odb ECO_OUTPUT_ODB=$@ ECO_OUTPUT_SDC=$(RESULTS)/5_4_eco.sdc \
+	SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd GDC_ROOT=$(GDC_ROOT) GDC_REPORTS=$(GDC_BUILD)/reports \
+	GDC_SDC_FILE=$(GDC_ROOT)/constraints/gdc_flow.sdc HOLD_SLACK_MARGIN=0.15 \
+	FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(GDC_ROOT)/flow/gdc/eco.tcl \
+	  > $(GDC_BUILD)/logs/5_4_eco.log 2>&1 || { tail -20 $(GDC_BUILD)/logs/5_4_eco.log; exit 1; }
+	cp $@ $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+
 # Final database, netlist, parasitics and GDS
-$(RESULTS)/6_final.odb: $(STAMPS)/final.hash | $(RESULTS)/5_route.odb
+$(RESULTS)/6_final.odb: $(STAMPS)/final.hash | $(RESULTS)/5_4_eco.odb
 	rm -f $(RESULTS)/6_*
 	$(ORFS) do-finish
 	$(ORFS) do-gds
 	$(MAKE) --no-print-directory final-reports final-pictures
 
-.PHONY: cts grt route final
+.PHONY: cts grt route eco final
 cts: $(RESULTS)/4_cts.odb
 grt: $(RESULTS)/5_1_grt.odb
 route: $(RESULTS)/5_route.odb
+eco: $(RESULTS)/5_4_eco.odb
 final: $(RESULTS)/6_final.odb
 
 # Placed timing in each sign-off mode at both corners
@@ -191,6 +212,12 @@ include flow/pictures.mk
 # The project's own checks of what sign-off does not measure
 include flow/checks.mk
 
+# Four-state reset check of the netlists
+include tests/four_state.mk
+
+# Hand-off views for chip integration
+include flow/views.mk
+
 # Scan flush on the final netlist, and on a copy with chain 3 broken
 .PHONY: scan-flush scan-flush-fault
 scan-flush:
@@ -225,13 +252,116 @@ clean-flow:
 	rm -rf $(GDC_BUILD)
 
 # Tests
-# The README's test command: model, vectors, bench, coverage, mutants, the
-# early constraint check, the floorplan and scan check with its faults, a
-# scan flush of the placed netlist, and the own checks on bad inputs.
-.PHONY: test model-test vectors-check bench-test signoff-function
-test: model-test vectors-check signoff-function early floorplan-check floorplan-check-fault \
-  scan-flush-place checks-fault
+# The README's test command. The flow runs through global placement while
+# sign-off's function checks (lock, design, bench, coverage, mutants) run
+# beside it, and the model, vector and own-check tests run at the start.
+# The synthesised netlist gets the four-state reset check and its fault
+# while the flow goes on to placement. The placed database then gets the
+# early constraint check, and a copy with chains stitched by scan_stitch.tcl
+# gets the floorplan and scan check, its faults and a scan flush. Each part
+# writes its own log in $(TEST_LOGS) and reports its time; every part runs,
+# and the test fails at the end if one failed.
+TEST_PARTS = test-model test-vectors test-own-checks test-function test-four-state test-early test-scan
+TEST_LOGS = $(GDC_BUILD)/test
+TEST_STITCHED = $(TEST_LOGS)/3_3_place_gp_stitched
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_JOBS ?= 8
 
+# Cores
+# The flow takes half the machine, at most 8, and sign-off the rest. The
+# flow uses one core until global placement, which leaves room for the
+# short tests. After it, the early check and the scan checks share the
+# flow's cores.
+TEST_CORES ?= $(shell nproc)
+TEST_FLOW_CORES ?= $(shell n=$$(( ($(TEST_CORES) + 1) / 2 )); echo $$(( n > 8 ? 8 : n )))
+TEST_SIGNOFF_CORES ?= $(shell n=$$(( $(TEST_CORES) - $(TEST_FLOW_CORES) )); echo $$(( n < 1 ? 1 : n )))
+TEST_SCAN_CORES = $(shell echo $$(( $(TEST_FLOW_CORES) > 3 ? 2 : 1 )))
+TEST_EARLY_CORES = $(shell n=$$(( $(TEST_FLOW_CORES) - $(TEST_SCAN_CORES) )); echo $$(( n < 1 ? 1 : n )))
+
+# Run one part into its log and report its time: $(1) part, $(2) command
+test_run = mkdir -p $(TEST_LOGS); start=$$(date +%s); echo "test: $(1) started"; \
+  if $(2) > $(TEST_LOGS)/$(1).log 2>&1; then \
+    echo "test: $(1) passed in $$(( $$(date +%s) - start )) s"; \
+  else \
+    tail -n 40 $(TEST_LOGS)/$(1).log; \
+    echo "test: $(1) FAILED after $$(( $$(date +%s) - start )) s, log $(TEST_LOGS)/$(1).log"; false; \
+  fi
+
+# The parts run in a sub-make of their own, in parallel and to the end.
+.PHONY: test $(TEST_PARTS) test-synth test-flow
+test:
+	@echo "test: $(TEST_CORES) cores, flow $(TEST_FLOW_CORES), sign-off $(TEST_SIGNOFF_CORES); logs in $(TEST_LOGS)"
+	@start=$$(date +%s); \
+	if $(MAKE) --no-print-directory -k -j 8 $(TEST_PARTS); then \
+	  echo "test: PASS in $$(( $$(date +%s) - start )) s"; \
+	else \
+	  echo "test: FAIL after $$(( $$(date +%s) - start )) s"; exit 1; \
+	fi
+
+# Each sub-make below runs with -j1, since the kit flow's steps must not
+# run in parallel.
+test-model:
+	@$(call test_run,model-test,$(MAKE) --no-print-directory -j1 model-test)
+
+test-vectors:
+	@$(call test_run,vectors-check,$(MAKE) --no-print-directory -j1 vectors-check)
+
+test-own-checks:
+	@$(call test_run,checks-fault,$(MAKE) --no-print-directory -j1 checks-fault)
+
+test-function:
+	@$(call test_run,signoff-function,$(MAKE) --no-print-directory -j1 signoff-function SIGNOFF_JOBS=$(TEST_SIGNOFF_CORES))
+
+# The flow's two parts run one after the other, into the same folder
+test-synth:
+	@$(call test_run,synth,$(MAKE) --no-print-directory -j1 synth NUM_CORES=$(TEST_FLOW_CORES))
+
+test-flow: test-synth
+	@$(call test_run,flow,$(MAKE) --no-print-directory -j1 place-gp NUM_CORES=$(TEST_FLOW_CORES))
+
+test-four-state: test-synth
+	@failed=""; \
+	$(call test_run,four-state,$(MAKE) --no-print-directory -j1 four-state FOUR_STATE_STAGES=1_synth) \
+	  || failed="$$failed four-state"; \
+	$(call test_run,four-state-fault,$(MAKE) --no-print-directory -j1 four-state-fault) \
+	  || failed="$$failed four-state-fault"; \
+	if [ -n "$$failed" ]; then echo "test: four-state checks FAILED:$$failed"; exit 1; fi
+
+test-early: test-flow
+	@$(call test_run,early,signoff run signoff/gdc.toml --early $(RESULTS)/3_3_place_gp.odb \
+	  -j $(TEST_EARLY_CORES) --out $(SIGNOFF_OUT)/gdc.early)
+
+test-scan: test-flow
+	@failed=""; \
+	$(call test_run,scan-stitch,$(MAKE) --no-print-directory -j1 scan-stitch-gp) || failed="$$failed scan-stitch"; \
+	$(call test_run,floorplan-check,$(MAKE) --no-print-directory -j1 floorplan-check \
+	  FLOORPLAN_CHECK_ODB=$(TEST_STITCHED).odb) || failed="$$failed floorplan-check"; \
+	$(call test_run,floorplan-check-fault,$(MAKE) --no-print-directory -j1 floorplan-check-fault \
+	  FLOORPLAN_CHECK_ODB=$(TEST_STITCHED).odb) || failed="$$failed floorplan-check-fault"; \
+	$(call test_run,scan-flush,python3 tests/scan_flush.py --netlist $(TEST_STITCHED).v \
+	  --build $(GDC_BUILD)/scan_flush_gp --lengths $(TEST_LOGS)/scan_chains_flushed.txt \
+	  --jobs $(TEST_SCAN_CORES)) || failed="$$failed scan-flush"; \
+	if [ -n "$$failed" ]; then echo "test: scan checks FAILED:$$failed"; exit 1; fi
+
+# Global placement alone
+$(RESULTS)/3_3_place_gp.odb: $(STAMPS)/place.hash | $(RESULTS)/2_floorplan.odb
+	$(ORFS) clean_place
+	$(ORFS) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+# Chains stitched on a copy of the globally placed database, with its netlist
+# It reads the placed database as it stands, with no rule to rebuild it,
+# because the early check reads the same file at the same time.
+.PHONY: place-gp scan-stitch-gp
+place-gp: $(RESULTS)/3_3_place_gp.odb
+
+scan-stitch-gp:
+	@mkdir -p $(TEST_LOGS)/reports
+	echo 'read_db $(RESULTS)/3_3_place_gp.odb; source $(GDC_ROOT)/flow/lib/scan_stitch.tcl; write_db $(TEST_STITCHED).odb; write_verilog $(TEST_STITCHED).v' \
+	  > $(TEST_LOGS)/scan_stitch.tcl
+	GDC_ROOT=$(GDC_ROOT) GDC_REPORTS=$(TEST_LOGS)/reports \
+	  openroad -exit -no_init -no_splash $(TEST_LOGS)/scan_stitch.tcl
+
+.PHONY: model-test vectors-check bench-test signoff-function
 model-test:
 	python3 -m pytest -q model/test_gdc_model.py
 
@@ -242,7 +372,7 @@ bench-test:
 	sh tests/run_bench.sh
 
 signoff-function:
-	signoff run signoff/gdc.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
+	signoff run signoff/gdc.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/function
 
 # Every result from a clean checkout
 # Sign-off, then the project's own checks; every step runs, and make fails
@@ -256,6 +386,10 @@ signoff: final
 	$(MAKE) --no-print-directory scan-flush-fault || failed="$$failed scan-flush-fault"; \
 	$(MAKE) --no-print-directory checks || failed="$$failed checks"; \
 	$(MAKE) --no-print-directory checks-fault || failed="$$failed checks-fault"; \
+	$(MAKE) --no-print-directory views || failed="$$failed views"; \
+	$(MAKE) --no-print-directory views-fault || failed="$$failed views-fault"; \
+	$(MAKE) --no-print-directory four-state || failed="$$failed four-state"; \
+	$(MAKE) --no-print-directory four-state-fault || failed="$$failed four-state-fault"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi
 
 # Floorplan and scan check
@@ -274,12 +408,30 @@ floorplan-check-fault:
 	@output=$$(FLOORPLAN_CHECK_FAULT=flip $(FLOORPLAN_CHECK) 2>&1); status=$$?; \
 	printf '%s\n' "$$output"; \
 	if [ $$status -ne 1 ]; then echo "floorplan-check-fault: check exited $$status on a flipped u_kstate, not 1"; exit 1; fi; \
-	if ! printf '%s\n' "$$output" | grep -q '^FLOORPLAN CHECK FAIL: u_kstate orientation R0'; then \
+	if ! printf '%s\n' "$$output" | grep -q '^FLOORPLAN CHECK FAIL: u_kstate orientation MX, not R0'; then \
 	  echo "floorplan-check-fault: check failed, but not on the flipped u_kstate"; exit 1; fi; \
 	echo "floorplan-check-fault: check failed on the flipped u_kstate, as it must"
 	@output=$$(FLOORPLAN_CHECK_FAULT=lockup $(FLOORPLAN_CHECK) 2>&1); status=$$?; \
 	printf '%s\n' "$$output" | grep 'FAIL\|fault'; \
 	if [ $$status -ne 1 ]; then echo "floorplan-check-fault: check exited $$status without the lockup latch, not 1"; exit 1; fi; \
-	if ! printf '%s\n' "$$output" | grep -q 'without a lockup latch'; then \
-	  echo "floorplan-check-fault: check failed, but not on the missing lockup latch"; exit 1; fi; \
+	for rule in 'without a lockup latch' 'passes 0 lockup latches, not 1'; do \
+	  if ! printf '%s\n' "$$output" | grep -q "$$rule"; then \
+	    echo "floorplan-check-fault: check failed, but not on the missing lockup latch ($$rule)"; exit 1; fi; \
+	done; \
 	echo "floorplan-check-fault: check failed on the missing lockup latch, as it must"
+	@output=$$(FLOORPLAN_CHECK_FAULT=tails $(FLOORPLAN_CHECK) 2>&1); status=$$?; \
+	printf '%s\n' "$$output" | grep 'FAIL\|fault'; \
+	if [ $$status -ne 1 ]; then echo "floorplan-check-fault: check exited $$status on misplaced tails, not 1"; exit 1; fi; \
+	for rule in 'not on the core tree' 'synchroniser stage or reset copy' 'in scheduled group' \
+	  'from scan_out\[2\], over 300 um' 'changes clock tree 2 times' 'captures data launched on the register tree' \
+	  'flops off the core tree, outside chain 0' 'not on the register tree'; do \
+	  if ! printf '%s\n' "$$output" | grep -q "$$rule"; then \
+	    echo "floorplan-check-fault: check missed the misplaced tails ($$rule)"; exit 1; fi; \
+	done; \
+	echo "floorplan-check-fault: check failed on every misplaced tail, as it must"
+	@output=$$(FLOORPLAN_CHECK_FAULT=balance $(FLOORPLAN_CHECK) 2>&1); status=$$?; \
+	printf '%s\n' "$$output" | grep 'FAIL\|fault'; \
+	if [ $$status -ne 1 ]; then echo "floorplan-check-fault: check exited $$status on unbalanced chains, not 1"; exit 1; fi; \
+	if ! printf '%s\n' "$$output" | grep -q 'differ by more than 10%'; then \
+	  echo "floorplan-check-fault: check failed, but not on the unbalanced chains"; exit 1; fi; \
+	echo "floorplan-check-fault: check failed on the unbalanced chains, as it must"

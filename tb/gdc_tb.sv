@@ -2170,11 +2170,113 @@ module gdc_tb;
         fail($sformatf("epoch %0d lane %0d: tap word 3 = 0x%08h, expected 0 or 0x%08h", epoch, lane, data, spare_word));
       note($sformatf("epoch %0d lane %0d: %0d write pairs, held %0d", epoch, lane, writes, held));
     end
-    reg_expect(A_EVENT_COUNT, 32'h0, ALL, "no overrun with window writes in the passes");
     note($sformatf("%0d epochs with a held write, %0d with an engine update on a firmware word", held_total, early_total));
     note($sformatf("reads of another bin during the passes: at most %0d wait states", other_max));
     if (held_total == 0)
       fail("no window write waited for an engine lane hold");
+
+    hold_sweep();
+    reg_expect(A_EVENT_COUNT, 32'h0, ALL, "no overrun with window writes in the passes");
+  endtask
+
+  // Lane-hold sweep
+  // Each pass gets one window write to the update bin on every lane, timed
+  // from the boundary: lanes 0 and 2 (tap words) across the start of the
+  // lane's tap update, lane 1 (Kalman word) and lane 3 (tap word) across
+  // the end of its hold. The offset moves one core cycle a pass. hclk runs
+  // at the core period for the sweep, so the phase between the clocks stays
+  // fixed and each offset reaches the core one cycle after the last.
+  localparam int SWEEP_STEPS   = 17;
+  localparam int EPOCH_SAMPLES = E_MIN * FRAME;
+  // Issue edges after the boundary. A request reaches the core 6 cycles
+  // after its issue edge, so offset 0 lands where the RTL starts the tap
+  // update of lanes 0 and 2 and holds lanes 1 and 3 for the last cycle.
+  localparam int SWEEP_AIM [4] = '{393, 923, 1325, 1983};
+
+  task automatic hold_sweep();
+    logic [31:0] value [4];
+    logic [31:0] data;
+    int          waits [4];
+    int          read_waits;
+    int          idle_waits;
+    int          held [4];
+    int          offset;
+    longint      base;
+    longint      target;
+    string       what;
+    hclk_half = core_half;
+    wait_hclk(20);
+
+    // Idle latency at this hclk, between passes
+    base = (pil_edge / EPOCH_SAMPLES + 1) * EPOCH_SAMPLES;
+    while (pil_edge < base - EPOCH_SAMPLES + 2200)
+      @(negedge core_clk);
+    idle_waits = 0;
+    for (int i = 0; i < 8; i++) begin
+      win_write(taps_addr(i % 4, 5, 2), 32'h0, waits[0]);
+      if (waits[0] > idle_waits)
+        idle_waits = waits[0];
+    end
+    note($sformatf("hold sweep: idle window write at most %0d wait states", idle_waits));
+
+    held = '{0, 0, 0, 0};
+    for (int step = 0; step < SWEEP_STEPS; step++) begin
+      offset = step - SWEEP_STEPS / 2;
+      base = (pil_edge / EPOCH_SAMPLES + 1) * EPOCH_SAMPLES;
+      for (int lane = 0; lane < 4; lane++) begin
+        target = base + SWEEP_AIM[lane] + offset;
+        while (pil_edge < target)
+          @(negedge core_clk);
+        value[lane] = {1'b0, 15'($urandom), 1'b0, 15'($urandom)};
+        if (lane == 1)
+          win_write(kstate_addr(lane, 5, step % 2), value[lane], waits[lane]);
+        else
+          win_write(taps_addr(lane, 5, step % 2), value[lane], waits[lane]);
+      end
+
+      // Read back once the pass has ended
+      // A write that waited beyond the idle latency was held, so it comes
+      // after the engine's last write of the lane and reads back as
+      // written. One that did not wait may come before the engine's read,
+      // and a tap update built on it moves each tap by 0 or -1 (MU = 31).
+      // Lane 0 takes no tap update. A Kalman write that did not wait is
+      // not checked, since a Kalman step built on it is not modelled here.
+      while (pil_edge < base + 2200)
+        @(negedge core_clk);
+      for (int lane = 0; lane < 4; lane++) begin
+        what = $sformatf("hold sweep offset %0d lane %0d: %0s word after a write with %0d wait states",
+                         offset, lane, lane == 1 ? "Kalman" : "tap", waits[lane]);
+        if (lane == 1)
+          win_read(kstate_addr(lane, 5, step % 2), data, read_waits);
+        else
+          win_read(taps_addr(lane, 5, step % 2), data, read_waits);
+        if (waits[lane] > idle_waits) begin
+          held[lane]++;
+          if (data !== value[lane])
+            fail($sformatf("%s: 0x%08h, expected 0x%08h", what, data, value[lane]));
+        end else if (lane == 0) begin
+          if (data !== value[lane])
+            fail($sformatf("%s: 0x%08h, expected 0x%08h", what, data, value[lane]));
+        end else if (lane != 1) begin
+          for (int half = 0; half < 2; half++) begin
+            if (data[16 * half +: 16] !== value[lane][16 * half +: 16]
+                && data[16 * half +: 16] !== value[lane][16 * half +: 16] - 16'd1)
+              fail($sformatf("%s: 0x%08h, expected 0x%08h or an update built on it", what, data, value[lane]));
+          end
+        end
+      end
+      note($sformatf("hold sweep offset %0d: wait states %0d %0d %0d %0d", offset, waits[0], waits[1], waits[2], waits[3]));
+    end
+    note($sformatf("hold sweep: held writes per lane %0d %0d %0d %0d of %0d", held[0], held[1], held[2], held[3], SWEEP_STEPS));
+    // Lane 2 is swept inside its hold, the others across its end
+    if (held[2] == 0)
+      fail("hold sweep lane 2: no write held across the start of the tap update");
+    for (int lane = 0; lane < 4; lane++) begin
+      if (lane != 2 && (held[lane] == 0 || held[lane] == SWEEP_STEPS))
+        fail($sformatf("hold sweep lane %0d: %0d of %0d writes held, so the sweep missed the end of the hold",
+                       lane, held[lane], SWEEP_STEPS));
+    end
+    hclk_half = 10.0;
   endtask
 
   // ------------------------------------------------------------------
