@@ -21,11 +21,15 @@ name = "shift"
 sdc = ["constraints/gdc_shift.sdc"]
 
 # Kit SRAMs, by name
+# The layout is built with run-time copies of the SRAM LEFs that give each
+# input pin an antenna gate area; scripts/sram_views.py writes them.
 [[macro]]
 name = "sky130_sram_2kbyte_1rw1r_32x512_8"
+lef = "build/gdc/views/sky130_sram_2kbyte_1rw1r_32x512_8.lef"
 
 [[macro]]
 name = "sky130_sram_1kbyte_1rw1r_32x256_8"
+lef = "build/gdc/views/sky130_sram_1kbyte_1rw1r_32x256_8.lef"
 
 # SRAM address and mask pins carry a 0.04 ns slew limit that no kit cell meets
 [[timing.macro_pin]]
