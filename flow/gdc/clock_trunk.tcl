@@ -6,7 +6,7 @@ source $::env(GDC_ROOT)/flow/gdc/clock_ports.tcl
 
 # The flow sources this file inside a procedure; the helpers below read
 # these as globals.
-global plan_groups cluster_count cluster_span cell_count
+global plan_groups cluster_count cluster_span cell_count ring_radius
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -139,6 +139,21 @@ proc clock_add {master name input output x y} {
   return [clock_buffer $master $name $input $output $x $y]
 }
 
+# A point on a ring around the mux, toward a cluster
+# Run r06's first tree started every trunk wire at the mux, and global
+# routing overflowed in some 400 gcells around it.
+set ring_radius [expr {80 * $dbu}]
+proc clock_ring {centre x y} {
+  lassign $centre cx cy
+  set dx [expr {$x - $cx}]
+  set dy [expr {$y - $cy}]
+  set length [expr {hypot($dx, $dy)}]
+  if {$length < $::ring_radius} {
+    return [list $x $y]
+  }
+  return [list [expr {int($cx + $dx * $::ring_radius / $length)}] [expr {int($cy + $dy * $::ring_radius / $length)}]]
+}
+
 proc clock_quadrant {x y} {
   set core [[ord::get_db_block] getCoreArea]
   set right [expr {$x >= ([$core xMin] + [$core xMax]) / 2}]
@@ -207,7 +222,7 @@ foreach tree {core reg} {
       set name clock_${tree}_trunk_$trunk_index
       set net [clock_net $name]
       lassign [clock_centre $cluster] x y
-      clock_add sky130_fd_sc_hd__clkbuf_16 $name [clock_root $roots $x $y] $net {*}$centre
+      clock_add sky130_fd_sc_hd__clkbuf_16 $name [clock_root $roots $x $y] $net {*}[clock_ring $centre $x $y]
       foreach item $cluster {
         [lindex $item 0] connect $net
       }
@@ -243,7 +258,7 @@ foreach tree {core reg} {
       foreach cluster [clock_clusters $group_items] {
         set leaf clock_${tree}_leaf_$leaf_index
         set leaf_net [clock_net $leaf]
-        clock_add sky130_fd_sc_hd__clkbuf_16 $leaf $gated $leaf_net {*}$centre
+        clock_add sky130_fd_sc_hd__clkbuf_16 $leaf $gated $leaf_net {*}[clock_ring $centre {*}[clock_centre $cluster]]
         foreach item $cluster {
           [lindex $item 0] connect $leaf_net
         }
@@ -267,7 +282,7 @@ foreach tree {core reg} {
     set head clock_${tree}_trunk_$trunk_index
     set trunk_net [clock_net $head]
     set attach [expr {$offset <= $early_offset ? $early_root : [clock_root $roots $x $y]}]
-    clock_add sky130_fd_sc_hd__clkbuf_16 $head $attach $trunk_net {*}$centre
+    clock_add sky130_fd_sc_hd__clkbuf_16 $head $attach $trunk_net {*}[clock_ring $centre $x $y]
     incr trunk_index
     set leaf clock_${tree}_leaf_$leaf_index
     set leaf_net [clock_net $leaf]

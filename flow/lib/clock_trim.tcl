@@ -337,13 +337,16 @@ proc clock_trim {{reference ""}} {
   return $reference
 }
 
-# Scripted nets above the leaf trees: port chains, mux outputs, root nets
-# and the long wires from the trunk drivers and the gates' leaf buffers
+# Scripted nets at the top of the trees: port wires, mux outputs, head
+# and root nets
+# The long wires out of the trunk drivers and gate leaf buffers keep the
+# default rule: at double width and spacing, their 150 wires leaving the
+# mux overflowed global routing there in run r06's first tree.
 proc clock_trunk_nets {} {
   set block [ord::get_db_block]
   set nets {}
   foreach net [$block getNets] {
-    if {[regexp {^clock_(port_.*|(core|reg)_(head|(root|trunk|leaf)_[0-9]+))$} [$net getName]]} {
+    if {[regexp {^clock_(port_.*|(core|reg)_(head|root_[0-9]+))$} [$net getName]]} {
       lappend nets $net
     }
   }
