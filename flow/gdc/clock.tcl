@@ -4,7 +4,6 @@ source $::env(GDC_ROOT)/flow/lib/clock_trim.tcl
 
 # Trim the branches to the skew plan on placement parasitics
 clock_cells_status PLACED
-clock_collapse_roots
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set reference [clock_trim]

@@ -120,7 +120,10 @@ proc clock_centre {items} {
 # Tree structure
 # At ss every buffer level costs 0.35 to 0.5 ns, so the trunk is one level
 # deep: every branch driver stands beside the mux and drives its own wire
-# to its registers, where the kit builder adds the leaf levels. The mux
+# to its registers, where the kit builder adds the leaf levels. The
+# builder's root buffer stays: without it, run r06's trunk drivers drove the
+# builder's 16 H-tree buffers of each cluster directly, at up to 1.14 ns of
+# slew. The mux
 # drives one head buffer beside it, since its own drive at ss took 0.9 ns
 # into the root buffers and gates of run r06's first tree. Ungated
 # clusters have one trunk driver each, on root buffers beside the mux. A

@@ -464,46 +464,6 @@ proc clock_latency_table {path} {
   puts [join $lines \n]
 }
 
-# Take out the root buffer that the kit builder puts at the top of each
-# leaf net: the branch driver already stands there and drives the leaf
-# tree's first level, and the extra buffer costs 0.45 ns at ss.
-proc clock_collapse_roots {} {
-  set block [ord::get_db_block]
-  set removed 0
-  foreach branch [clock_branches_load] {
-    set driver [$block findInst [lindex $branch 4]]
-    set net [[clock_output $driver] getNet]
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] != 1} {
-      continue
-    }
-    set buffer [[lindex $loads 0] getInst]
-    if {![string match clkbuf_0_* [$buffer getName]]} {
-      continue
-    }
-    set below [[clock_output $buffer] getNet]
-    set moved {}
-    foreach iterm [$below getITerms] {
-      if {![$iterm isOutputSignal]} {
-        lappend moved $iterm
-      }
-    }
-    odb::dbInst_destroy $buffer
-    foreach iterm $moved {
-      $iterm disconnect
-      $iterm connect $net
-    }
-    odb::dbNet_destroy $below
-    incr removed
-  }
-  puts "clock_trim: $removed leaf tree root buffers taken out"
-}
-
 # Trim again on the current parasitics, after global route or in an ECO
 # The reference is then the present mean of the core tree's unscheduled
 # clock pins, so that every branch returns to its offset from it. The
