@@ -34,9 +34,11 @@ epoch interrupt.
 This document is the specification. The exact arithmetic is also given by the
 reference model, ``model/gdc_model.py``, which is bit-exact at sample level.
 Everything seen at the ports and registers, including the outcome of
-colliding requests, is in the interface description (gdc interface).
-Sizes, clocks and the floorplan follow the architecture plan. Targets are the
-requirements' (Jabugo-GDC: block implementation specification, Targets).
+colliding requests, is in the interface description (gdc interface). What
+the chip needs in order to place, clock, feed and test the block is in the
+integration notes (gdc integration notes). The targets below follow
+Jabugo-GDC: block implementation specification, section Targets, and the
+size, floorplan, power grid and clock trees are designed here to meet them.
 
 Parameter
 ---------
@@ -55,6 +57,31 @@ instances after scan, repair and the clock trees. The fixed part
 about 57,000 cells. This is the planned size. N_TAPS = 4 is the value nearest
 the first estimate of 39,000 placed instances, and nothing is padded or cut
 to approach it.
+
+Targets
+-------
+
+=================================  ============================================
+Target                             Value
+=================================  ============================================
+Throughput                         4 complex samples per clk_core cycle, no
+                                   stall
+Setup                              ss_100C_1v60 with 5% OCV, 0.4 ns uncertainty
+                                   on clk_core and tclk, 0.6 ns on hclk
+Hold                               ss_100C_1v60 and ff_n40C_1v95, 0.05 ns
+                                   uncertainty
+Utilization at the floorplan       48%
+Die area                           at most 4,863,000 um2
+Routing layers                     signals on met1 to met4, grid on met4 and
+                                   met5
+Insertion delay                    at most 3.5 ns, both modes, every corner
+Skew among unscheduled flops       at most 0.6 ns
+Skew schedule                      no offset beyond 2.0 ns, every routed
+                                   arrival within 200 ps of its column
+Hold buffers                       under 8% of the standard-cell area
+Static IR drop                     3% per rail, with 10 mW per SRAM
+Scan chains                        eight, lengths within 10% of each other
+=================================  ============================================
 
 Clocks and modes
 ================
@@ -578,7 +605,8 @@ configuration write to core            within 12 hclk plus 8 clk_core cycles
 Second-review cases
 ===================
 
-These rules answer the second review of the plan.
+These rules answer the second reading of the design review (Design review,
+Second reading).
 
 1. Valid flags. The valid flags per lane and bin are cleared by reset. The
    first use of a bin (flag clear) seeds the Kalman step from the lane's last
@@ -586,13 +614,13 @@ These rules answer the second review of the plan.
    step on a bin without tap data starts from the lane's working taps. The
    tables themselves are never cleared.
 2. Table ports. u_taps and u_kstate use port 0 only. An AHB window access
-   to u_taps or u_kstate waits while the engine holds the lane it addresses,
-   from the lane's first table read to its last table write. The wait is
-   bounded by the pass length. The longest window wait on a lane hold in
-   the engine unit bench is 368 clk_core cycles (4.9 us at 75 MHz),
-   inside the 512 hclk (10.24 us) window
-   timeout, so a table access during a pass waits and completes while
-   clk_core runs.
+   to u_taps or u_kstate waits while the engine holds the lane and the update
+   bin that it addresses, from the lane's first table read to its last table
+   write. Accesses to other bins are served between the engine's own. The
+   wait is bounded by the pass length. The longest window wait on a lane
+   hold in the engine unit bench is 368 clk_core cycles (4.9 us at 75 MHz),
+   inside the 512 hclk (10.24 us) window timeout, so a table access during
+   a pass waits and completes while clk_core runs.
 3. Resets. The hclk domain is reset directly by hresetn. Only the core
    domain has a synchroniser.
 4. Timeouts. A window request that times out stays outstanding, with its
@@ -608,67 +636,373 @@ These rules answer the second review of the plan.
    engines skip it and DIRTY_COUNT increments. trk_valid needs N_TAPS valid
    samples.
 
+Floorplan
+=========
+
+Outline
+-------
+
+Utilization at the floorplan is the standard-cell area of the synthesised
+netlist plus the SRAM area, over the core area, and it is set to 48% (the
+flow's CORE_UTILIZATION). The outline was sized from the synthesised netlist
+of run r03 at N_TAPS = 4 and is now fixed:
+
+==================================================  ==========================
+Item                                                Value
+==================================================  ==========================
+Standard cells of the synthesised netlist           676,255 um2
+Six SRAMs: five 32x512 (683.10 x 416.54 um) and     1,613,405 um2
+one 32x256 (479.78 x 397.50 um)
+Core area at 48%: (676,255 + 1,613,405) / 0.48      4,770,125 um2
+Core, 1.2:1 wide, in whole sites (0.46 um) and      2,395.68 x 1,991.04 um
+rows (2.72 um)                                      (4.770 mm2)
+Die, with 10.12 um (22 sites) and 10.88 um          2,415.92 x 2,012.80 um
+(4 rows) of margin on each side                     (4,862,764 um2)
+==================================================  ==========================
+
+SRAM pins
+---------
+
+Every SRAM has pins on all four edges (from the macro LEFs):
+
+===========  ==========================================  ==========================================
+LEF edge     32x512                                      32x256
+===========  ==========================================  ==========================================
+Bottom       din0, dout0, wmask0, addr0[1:0],            din0, dout0, wmask0, addr0[0],
+(met4)       addr1[8:7]                                  addr1[7:4], clk0
+Left (met3)  addr0[8:2], clk0, csb0, web0                addr0[7:1], csb0, web0
+Top (met4)   dout1, addr1[1:0], clk1                     dout1, addr1[0], clk1
+Right        addr1[6:2], csb1                            addr1[3:1], csb1
+(met3)
+===========  ==========================================  ==========================================
+
+A history bank writes on port 0 and reads on port 1, and leaves dout0
+unused. It has 40 live nets on its bottom face (din0, wmask0, addr0[1:0],
+addr1[8:7]) and 35 on its top face. u_taps and u_kstate use port 0 only.
+About 70 of their live nets are on the bottom face, and on the top face only
+clk1, which is clocked but never selected. Their unused port-1 inputs are
+tied at their own edge.
+
+Macro rows
+----------
+
+The six SRAMs stand in two rows along the north and south core edges, and
+the logic fills the middle band between them.
+
+========  =====  ===========  ================================================
+Instance  Row    Orientation  Reason
+========  =====  ===========  ================================================
+u_hist0   north  MX           Mirrored about X, so that port 1 faces the core
+u_hist1   north  MX           As u_hist0
+u_kstate  north  R0           Port 0 only, on the bottom face: faces the core
+u_hist2   south  R0           Unflipped: port 1 already faces the core
+u_hist3   south  R0           As u_hist2
+u_taps    south  MX           Port 0 only: mirrored, so it faces the core
+========  =====  ===========  ================================================
+
+Lanes 0 and 1 have their banks in the north row and lanes 2 and 3 in the
+south row, so each correlator sits beside its own bank. The 40 bottom-face
+nets of every history bank leave through the die-edge channel behind it.
+
+u_taps and u_kstate carry their table paths on the bottom face. Turning that
+face toward the core (u_kstate R0, u_taps MX) shortens those paths. For
+u_taps it also adds about 37 pins to the south row's core face (from 105 to
+142), the edge at which run r05's global route overflowed. Both
+orientations were routed globally on one placement (Floorplan study: SRAM
+edges, table orientation and placement, section Orientation of u_taps and
+u_kstate). Neither overflowed once the rows' edges sat
+on the gcell grid, and turning the tables halved the wire on u_taps' nets
+(32,368 um to 14,159 um) and cut u_kstate's by a third, so both face the
+core.
+
+Only flips about X are used. A macro turned by 90 degrees would have its met4
+supply ring running beside the met5 straps, and the ring would lose its vias
+to the grid.
+
+Channels
+--------
+
+Each SRAM keeps a routing channel on every side, because it has pins on
+every side. The channel to the core edge is 25 um, and the rows in it still
+get tap cells. Each row is then moved away from the core edge by less than
+6.9 um, so that its pin edge falls on the global router's 6.9 um gcell grid.
+Between neighbours in a row the channel is 40 um, for up to ten met3 side
+pins on each face.
+
+The die-edge channel behind each history bank carries its 40 bottom-face
+nets. The die-edge channels and the channels between macros are sized by the
+global route: each must show no overflow, in the channel or at its mouth,
+before detailed routing. Soft placement blockages cover every channel and
+every gap between a macro and the core edge, because logic packed into the
+channels overflowed global routing at their mouths. Buffers can still be
+placed there.
+
+Row widths
+----------
+
+The south row needs 25 + 3 x 683.10 + 2 x 40 + 25 = 2,179.30 um of the
+2,395.68 um core, which leaves about 241 um between u_taps and the east core
+edge. If the core were narrower than 2,200 um, u_taps would move, unturned,
+into the east end of the middle band.
+
+The north row holds 25 + 2 x 683.10 + 40 + 479.78 + 25 = 1,935.98 um of
+macros and channels. The pin window between u_hist1 and u_kstate is the rest,
+459.70 um (460.00 um once snapped to sites). The floorplan script warns if
+it is under 250 um.
+
+The middle band is 1,991.04 - 2 x (416.54 + 25) = 1,107.96 um high, less
+the two rows' moves onto the gcell grid. West to east it holds the capture
+unit and delay lines at the west pins, the four correlators beside their
+banks, the equalizers and rotators across the middle, and the output
+registers at the east pins in lane order. gdc_regs lies under the north pin
+window, the Kalman engine beside u_kstate and the LMS engine beside u_taps.
+No region is fenced: the pins and the SRAMs draw each unit to its place.
+
+Pins
+----
+
+place_pins places every signal pin inside the window of its edge, on met3 on
+the west and east edges and on met2 on the north edge, at least two tracks
+apart. The south edge has no pins. Coordinates are from the die's lower left
+corner, in run r03's floorplan.
+
+=====  ===============================================  ========================
+Edge   Ports                                            Window
+=====  ===============================================  ========================
+West   adc_iq[31:0], adc_valid, pilot_out, clk_core     The middle band less
+                                                        40 um at each end
+East   trk_iq[63:0], trk_valid, in bit order, so in     As the west edge
+       lane order
+North  ahb_*, hclk, hresetn, irq_epoch, tclk, scan_en,  Between u_hist1 and
+       scan_mode, scan_in[7:0], scan_out[7:0]           u_kstate, x = 1,441.18
+                                                        to 1,901.18 um
+=====  ===============================================  ========================
+
+Power grid
+==========
+
+The grid has met1 rails along the cell rows (0.48 um wide), met4 vertical
+straps 1.6 um wide at a 27.14 um pitch, and met5 horizontal straps 1.6 um
+wide at a 27.2 um pitch, joined by vias from met1 to met4 and from met4 to
+met5. Each SRAM has its own vccd1 and vssd1 ring on met4. The core's met5
+straps cross the ring, and a macro grid puts met4 to met5 vias at every
+crossing.
+
+The met5 straps run out to the west and east die edges. They are the
+block's VDD and VSS pins, and the chip grid joins them at their ends only.
+
+Static IR drop is held to 3% per rail. It is computed with each SRAM taken
+at 10 mW and the cells at the power of the testbench's workload run, fed
+from the strap ends only. This 3% is the block's share of the chip's
+budget. It is measured from the strap ends, and the chip grid's own drop up
+to those ends adds to it. Run r05 measured 0.38% on VDD and 0.37% on VSS,
+fed at the 146 strap ends of each rail. The figure is an estimate, because
+the SRAM views are typical only.
+
+Clock trees
+===========
+
+Structure
+---------
+
+Each clock port has a clock buffer (sky130_fd_sc_hd__clkbuf_16) beside its
+pin, which drives the wire to its mux, so that the mux input sees a sharp
+edge. The two muxes (u_core_clock_mux and u_reg_clock_mux, both
+sky130_fd_sc_hd__mux2_4) stand side by side at the core centre. Each tree
+then starts in the middle of its sinks, and tclk reaches both muxes alike in
+shift.
+
+Below each mux the clock script builds the upper levels of the tree:
+
+=================  ===========================================================
+Level              Cells
+=================  ===========================================================
+Head               One clkbuf_16 beside the mux, so that the mux drives one
+                   input only
+Root               Four clkbuf_16 beside the mux for the core tree (one for
+                   each quadrant of the core), one for the register tree
+Clock gate         Each bank's gate (sdlclkp_4 inside gdc_clock_gate) on the
+                   head, beside the mux, driving one clkbuf_16 for each
+                   cluster of its registers
+Trunk              One clkbuf_16 beside the mux for each cluster of ungated
+                   registers, driving its own wire out to the cluster
+Leaf               Built by the kit's tree builder below each trunk and
+                   gate-cluster net
+=================  ===========================================================
+
+A cluster holds at most 200 clock pins within 400 um, found by halving the
+longer side of the sinks' bounding box. Each SRAM clock pin (clk0 and clk1,
+12 pins) has a trunk driver of its own and a trim buffer beside the pin,
+so that the skew schedule can move it without moving any flop. The wires
+from the ports, the head, root and trunk nets run on met3 and met4 with
+double width and double spacing, and the builder's root buffer at the top
+of each leaf net is taken out, since the trunk driver already stands
+there.
+
+After the builder, the clock script trims each branch to the skew plan on
+placement parasitics. It resizes the branch's driver and, where a branch
+stays early, puts delay cells in front of it at the centre. Each register
+tree branch is trimmed to the core tree's arrival from tclk, so that the two
+trees match in shift.
+
+Latency budget
+--------------
+
+The budget is taken at ss from the kit's ss Liberty, with the 5% late
+derate. The figures of run r06's tree are from its latency table
+(``4_clock_latency.txt``, placement parasitics, func mode, clk_core):
+
+=============================================  ===========  ==============
+Segment                                        Budget       Run r06
+=============================================  ===========  ==============
+Port, port buffer and wire to the mux          about 0.8    0.65
+Clock mux (mux2_4)                             about 0.42   0.46
+Head and root buffers                          \-           0.83
+Trunk driver and its wire                      about 0.7    0.76
+Clock gate (sdlclkp_4), gated branches         0.42 to 0.52 0.68
+Leaf levels                                    about 0.5    1.14 (ungated)
+Mean arrival of the unscheduled flops          2.7          3.91
+=============================================  ===========  ==============
+
+The tree is designed for a mean arrival of the unscheduled flops of 2.7 ns
+at ss, with a spread of at most 0.45 ns within each tree. The latest
+unscheduled flop then arrives near 2.7 + 0.45 / 2 = 2.93 ns, and a late
+offset of up to 0.4 ns from the skew schedule still ends under the 3.5 ns
+insertion limit. Run r06's tree misses this budget by about 1.2 ns. The
+head and root levels that the mux's load called for and the kit builder's
+two leaf levels cost about 1 ns more than planned.
+
+In shift both trees run on tclk, so the skew limit covers both trees as one
+clock. Their mean arrivals from tclk must therefore match within 0.1 ns at
+ss. With each tree's arrivals spread about its mean, the spread over both
+then stays within 0.45 + 0.1 = 0.55 ns, inside the 0.6 ns limit.
+
+``make check-clock_tree`` measures the insertion delay and the skew on the
+routed database in both modes at ss, tt and ff.
+
 Clock skew schedule
 ===================
 
-The clock tree is built to a 3.0 ns insertion target at ss. Offsets below are
-planned arrivals relative to the mean arrival of the unscheduled flops, at
-each corner (ss_100C_1v60, tt_025C_1v80, ff_n40C_1v95). The ff and tt columns
-follow from one tree, because buffer delay at tt and ff is about 0.5 and
-0.35 of that at ss. Negative is early. No offset exceeds 2.0 ns. A project
-script checks each routed arrival within 200 ps of its own corner's column.
+The clock tree is built to a schedule of clock arrival offsets, given at ss
+(ss_100C_1v60, func mode) relative to the mean arrival of the unscheduled
+flops of clk_core. The ss offsets are designed before the tree from the
+placed slacks of the paths that each entry serves, and are listed with
+their reasons in ``constraints/skew_plan.csv``. The tt and ff columns come
+from the tree script's timing of each built branch and are listed in
+``constraints/skew_schedule.csv``. A project script checks each routed
+arrival within 200 ps of its own corner's column.
 
-=======================================================  ======  ======  ======
-Pin or register group                                    ss      tt      ff
-=======================================================  ======  ======  ======
-u_hist0.u_macro clk0 (port 0, write)                     0.00    0.00    0.00
-u_hist0.u_macro clk1 (port 1, read)                      -0.80   -0.40   -0.28
-u_hist1.u_macro clk0                                     0.00    0.00    0.00
-u_hist1.u_macro clk1                                     -0.80   -0.40   -0.28
-u_hist2.u_macro clk0                                     0.00    0.00    0.00
-u_hist2.u_macro clk1                                     -0.80   -0.40   -0.28
-u_hist3.u_macro clk0                                     0.00    0.00    0.00
-u_hist3.u_macro clk1                                     -0.80   -0.40   -0.28
-u_taps.u_macro clk0 (port 0, read and write)             -0.80   -0.40   -0.28
-u_taps.u_macro clk1 (never selected)                     0.00    0.00    0.00
-u_kstate.u_macro clk0 (port 0, read and write)           -0.80   -0.40   -0.28
-u_kstate.u_macro clk1 (never selected)                   0.00    0.00    0.00
-History read-data registers (dout capture, 4 lanes)      +0.40   +0.20   +0.14
-History sum registers (read-add-write, 4 lanes)          +0.40   +0.20   +0.14
-Table read-data registers (u_taps, u_kstate dout)        +0.40   +0.20   +0.14
-Tap working registers (4 lanes)                          -0.50   -0.25   -0.18
-=======================================================  ======  ======  ======
+An early offset gives setup to the paths that leave an entry and takes it
+from the paths that enter it. At ff it takes the same amount of hold from
+the leaving paths and gives it to the entering ones. A late offset does the
+reverse. No offset may exceed 2.0 ns. A late offset must also keep every
+arrival under the 3.5 ns insertion limit, and with the unscheduled mean at
+2.7 ns and a spread of 0.45 ns this caps it at about +0.55 ns.
+
+Every entry is scheduled at 0.00 ns. The table gives the worst slack in ns
+of the functional paths into and out of each entry with no offset, setup at
+ss and hold at ff, from r05's placed database with ideal clocks and
+placement parasitics (0.4 ns setup and 0.05 ns hold uncertainty, 5% derate,
+10% on the SRAMs). Lanes are merged to their worst figure. The eq entries
+are the tap working registers of each lane, the read_add_write entries the
+read-data and sum registers of each history bank, and table_read_data the
+registers that capture dout of u_taps and u_kstate.
+
+======================================  ======  ===============  ===============
+Entry                                   ss      Setup in / out   Hold in / out
+======================================  ======  ===============  ===============
+hist0..3_clk0 (write port)              0.00    10.48 / none     0.36 / none
+hist0..3_clk1 (read port)               0.00    9.51 / 5.24      0.38 / 7.00
+taps_clk0 (read and write port)         0.00    10.01 / 2.58     0.56 / 7.51
+kstate_clk0 (read and write port)       0.00    10.35 / 4.19     0.36 / 7.23
+taps_clk1, kstate_clk1 (unselected)     0.00    none             none
+eq0..3_taps                             0.00    10.77 / 5.15     0.24 / 0.89
+hist0..3_read_add_write                 0.00    5.24 / 7.98      0.42 / 0.37
+table_read_data                         0.00    2.58 / 9.21      7.23 / 0.39
+======================================  ======  ===============  ===============
+
+The out figure of an SRAM clock pin is its half-period dout path, which
+leaves the macro after the falling edge and is registered at the next
+rising edge. Scan-chain hold into and out of the entries is 0.20 to 0.41 ns
+at ff.
 
 Reasons:
 
-* SRAM read clocks early and read-data registers late give the half-period
-  dout path 1.2 ns more at ss. The address, data and mask registers drive the
-  macro pins directly, so an early macro clock costs them little.
-* Late offsets stop at +0.40 ns so that no arrival passes the 3.5 ns
-  insertion limit with a 3.0 ns tree.
-* The sum registers move with the read-data registers, so the 32-bit
-  prefix add between them keeps a full period.
-* The tap working registers fan out across the FIR. An early clock gives the
-  first FIR stage 0.5 ns more. Their load from the staged bank is a short
-  register move.
+* No path that an offset would help is short of setup. The half-period dout
+  paths have 2.58 ns (u_taps) to 5.31 ns (history banks) at ss, the tap
+  working registers 5.15 ns into the FIR, and the read-add-write registers
+  5.24 ns on entry. The worst functional setup path of the placed design is
+  in the Kalman engine (+0.55 ns), outside every entry.
+* An offset would only trade hold at ff. Modelled as clock latency on the
+  placed database, the earlier schedule (SRAM read clocks -0.80 ns, read-data,
+  sum and table read-data registers +0.40 ns, tap working registers -0.50 ns)
+  takes the hold of the sum from the dump down to 0.02 ns, and the
+  scan-chain hold into the read-add-write and table registers and out of the
+  tap registers to between -0.13 and -0.54 ns. It also cuts the scan_in[2]
+  path into the lane 2 taps from 1.11 to 0.61 ns of setup.
+* An early SRAM clock costs the address, data and mask paths little (0.8 ns
+  of at least 9.51 ns), but its branch would have to be shorter than the
+  tree's mean, and nothing needs it.
 * The phase accumulators are one-register loops and gain nothing from an
-  offset, so they are unscheduled.
+  offset, so they are not in the schedule.
 
-The time borrowed returns as hold at ff, fixed against the hold-buffer budget.
+The entries stay in the schedule at 0.00 ns, so that the routed check
+measures them. They are built like unscheduled flops and need no branch of
+their own.
 
-Floorplan figures
-=================
+Note that the SRAMs have a typical view only, whose clock-to-dout delay is
+0.40 ns before the 10% derate. The dout margins above are only as good as
+that view, so the read clocks are the first entries to recheck if an ss view
+of the macros becomes available. Before you give an entry an offset, model
+it with ``set_clock_latency`` on the entry's clock pins on the placed
+database and read the slack on both sides at ss and ff.
 
-Utilization is the standard-cell area of the synthesised netlist plus the
-macro area, over the core area: 48% at the floorplan (the flow's
-CORE_UTILIZATION). Macros are 1.61 mm2. The architecture plan estimated
-about 0.4 mm2 of cells, a core of about 2,230 x 1,860 um and a 1.2:1 die. It
-gives the macro rows, channels and pin sides.
+Scan
+====
 
-Recomputed from the synthesised netlist at N_TAPS = 4 (0.676 mm2 of cells,
-run r03), the core is 2,395.68 x 1,991.04 um (4.770 mm2) and the die
-2,415.92 x 2,012.80 um (4.863 mm2). The core is wider than 2,200 um, so
-u_taps stays in the south row.
+Every flop is a scan flop. After the floorplan each flop is swapped for its
+scan twin (sky130_fd_sc_hd__sdf* or sedf*), and after global placement the
+flops are stitched by location into eight chains, from scan_in[k] to
+scan_out[k], whose lengths are within 10% of each other.
+
+Rules for the chains:
+
+* A chain stays within one clock tree, except chain 0. Chain 0 starts after
+  scan_in[0] on register-tree flops, passes one lockup latch
+  (sky130_fd_sc_hd__dlxtn) where it leaves the register tree, and continues
+  on core-tree flops. The latch is clocked by the last register-tree flop's
+  clock and holds the shift data for half a cycle. Chains 1 to 7 are on the
+  core tree only.
+* Each chain ends near its scan_out pin in the north window. The last flop is
+  an unscheduled core-tree flop within about 300 um of the window (a Kalman
+  engine flop, for example). scan_out is then launched by clk_core in func
+  and meets the north budget.
+* No chain ends on a crossing register or a synchroniser stage, the first
+  stage included.
+
+In shift every clock gate is open, because SCE is tied to scan_en, and every
+SRAM is deselected (csb0 = csb1 = 1), so shifting neither writes a macro nor
+times one. The SRAM contents survive shift.
+
+To shift the chains:
+
+1. Assert hresetn and hold clk_core, hclk and tclk low.
+2. Set scan_mode = 1. Both trees now take tclk, and the core units take
+   hresetn directly. The clock muxes are plain kit muxes, so change
+   scan_mode only while the clocks on both of their inputs are low.
+3. Release hresetn after the minimum reset length (see Reset), and keep it
+   high while you shift.
+4. Set scan_en = 1 and run tclk at 25 MHz, for as many cycles as the longest
+   chain has flops. The ports' shift budgets are in Ports.
+5. To return to func, assert hresetn, stop tclk low, set scan_en = 0 and
+   scan_mode = 0, start clk_core and hclk, and release hresetn after the
+   minimum length.
+
+A capture cycle (scan_mode = 1, scan_en = 0) is not a signed-off mode and
+is not timed.
+
+``make scan-flush`` shifts a pattern through every chain of the final
+netlist and reports the length of each chain.
 
 Verification
 ============
