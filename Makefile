@@ -45,7 +45,8 @@ PLACE_INPUTS := flow/gdc/setup.mk flow/gdc/config.mk flow/gdc/place.mk constrain
   flow/gdc/detail_place_pre.tcl flow/lib/sram_ties.tcl
 
 CTS_INPUTS := flow/gdc/backend.mk flow/gdc/clock.tcl flow/gdc/clock_trunk.tcl flow/gdc/clock_ports.tcl \
-  flow/lib/clock_trim.tcl flow/lib/placement_padding.tcl constraints/skew_plan.csv constraints/gdc_flow.sdc
+  flow/lib/clock_trim.tcl flow/lib/placement_padding.tcl flow/lib/unique_net_names.tcl constraints/skew_plan.csv \
+  constraints/gdc_flow.sdc
 GRT_INPUTS := flow/gdc/backend.mk flow/gdc/global_route_pre.tcl flow/gdc/global_route_post.tcl
 ROUTE_INPUTS := flow/gdc/backend.mk
 ECO_INPUTS := flow/gdc/eco.tcl constraints/gdc_flow.sdc $(wildcard flow/lib/clock_trim.tcl)

@@ -46,3 +46,6 @@ foreach net [clock_trunk_nets] {
   incr trunk_count
 }
 puts "clock.tcl: clock_trunk rule on $trunk_count nets"
+
+# Give the nets names apart from their drivers
+source $::env(GDC_ROOT)/flow/lib/unique_net_names.tcl
