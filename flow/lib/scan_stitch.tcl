@@ -281,15 +281,42 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   }
 }
 
-# Split the other core-tree flops into sectors around the scan_out pins
-# Each sector is walked in rings from its far end toward the pins, turning
-# at the end of each ring, so every chain closes near its own tail.
+# Choose the heads of chains 1 to 7, the core-tree flop nearest each scan_in pin
+# scan_in carries the north window's 9 ns input budget, so its wire to the
+# chain's first flop must stay short.
+set heads [dict create]
+for {set chain 1} {$chain < $chain_count} {incr chain} {
+  lassign [box_centre [[lindex [[$block findBTerm "scan_in\[$chain\]"] getBPins] 0] getBBox]] pin_x pin_y
+  set best NULL
+  set best_distance 0
+  foreach inst $core_flops {
+    if {$inst in $tails || $inst in [dict values $heads]} {
+      continue
+    }
+    lassign [box_centre [$inst getBBox]] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $inst
+      set best_distance $distance
+    }
+  }
+  dict set heads $chain $best
+  puts $report [format "chain %d head %s, %.1f um from scan_in\[%d\]" $chain [$best getName] \
+    [expr {$best_distance / double($dbu)}] $chain]
+}
+
+# Split the other core-tree flops into sectors around the scan pins
+# Each sector is cut into two halves by angle. The chain walks out through
+# the first half in rings and back through the second, turning at the end
+# of each ring, so that both its head and its tail lie near the north
+# window. Run r06 walked each sector inward only, so scan_in[6] crossed the
+# die to its chain's first flop and missed its budget by 1.05 ns at ss.
 set origin_x [expr {$origin_x / double($chain_count)}]
 set origin_y [expr {$origin_y / double($chain_count)}]
 set ring_dbu [expr {$ring_width * $dbu}]
 set polar {}
 foreach inst $core_flops {
-  if {$inst in $tails} {
+  if {$inst in $tails || $inst in [dict values $heads]} {
     continue
   }
   lassign [$inst getLocation] x y
@@ -299,33 +326,44 @@ foreach inst $core_flops {
 }
 set polar [lsort -real -index 1 $polar]
 
-# Lengths differ by one at most; chain 0 also carries the register tree
+# Lengths differ by one at most; chain 0 also carries the register tree,
+# from its northern band down
 set register_order {}
 foreach inst $register_flops {
   lassign [$inst getLocation] x y
   set band [expr {int($y / $ring_dbu)}]
   lappend register_order [list $band [expr {$band % 2 ? -$x : $x}] $inst]
 }
-set register_order [lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $register_order]] {lindex $entry 2}]
+set register_order [lmap entry [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $register_order]] {lindex $entry 2}]
 set chains {}
 set start 0
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set length [expr {$total / $chain_count + ($chain < $total % $chain_count ? 1 : 0)}]
-  set head {}
   if {$chain == 0} {
     set head $register_order
+  } else {
+    set head [list [dict get $heads $chain]]
   }
   set count [expr {$length - [llength $head] - 1}]
   if {$count < 0} {
     utl::error FLW 907 "scan_stitch: chain $chain is too short for its [llength $head] register-tree flops"
   }
-  set sector {}
-  foreach entry [lrange $polar $start [expr {$start + $count - 1}]] {
-    lassign $entry ring angle inst
-    lappend sector [list $ring [expr {$ring % 2 ? -$angle : $angle}] $inst]
-  }
+  set sector [lrange $polar $start [expr {$start + $count - 1}]]
   incr start $count
-  set body [lmap entry [lsort -integer -decreasing -index 0 [lsort -real -index 1 $sector]] {lindex $entry 2}]
+  set half [expr {[llength $sector] / 2}]
+  set outward {}
+  foreach entry [lrange $sector 0 [expr {$half - 1}]] {
+    lassign $entry ring angle inst
+    lappend outward [list $ring [expr {$ring % 2 ? -$angle : $angle}] $inst]
+  }
+  set inward {}
+  foreach entry [lrange $sector $half end] {
+    lassign $entry ring angle inst
+    lappend inward [list $ring [expr {$ring % 2 ? $angle : -$angle}] $inst]
+  }
+  set body [concat \
+    [lmap entry [lsort -integer -increasing -index 0 [lsort -real -index 1 $outward]] {lindex $entry 2}] \
+    [lmap entry [lsort -integer -decreasing -index 0 [lsort -real -index 1 $inward]] {lindex $entry 2}]]
   lappend chains [concat $head $body [list [lindex $tails $chain]]]
 }
 set ordered [concat {*}$chains]
