@@ -101,5 +101,5 @@ load_ff = 10.0
 # AHB-Lite slave inputs that the register port does not need
 [[allow]]
 what = "unread_input"
-names = ["ahb_hburst", "ahb_hprot"]
-reason = "an AHB-Lite slave may ignore HBURST and HPROT; every transfer is a single access with the same response"
+names = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "an AHB-Lite slave may ignore HBURST and HPROT, and HTRANS[0]: every transfer is a single zero-wait access, so SEQ is taken as NONSEQ and BUSY as IDLE, both with an OKAY response"
