@@ -7,12 +7,16 @@ WNS and hold are at ss (setup) and ff (hold) in func, in ns, with ideal
 clocks and wire estimates unless the stage says otherwise. (x) marks a
 run stopped before its last stage; its figures are from placement. r05's
 figures are from the flow's extraction of the final database; its WNS is
-the scan_out[0] port budget, and every functional path has +0.12 ns.
+the scan_out[0] port budget, and every functional path has +0.12 ns. r06's
+figures are sign-off's, in both modes at every corner; its WNS and TNS are
+on the scan_in port budgets (20 endpoints), its final database was built
+without the ECO stage, and its stages ran from the commits named in its
+record, the last being 76e43d9.
 
 Area is the standard-cell area at the stage reached, without macros, tap,
 fill or decap cells: r02 and r03 from the floorplan check of the placed
 database, r04 from the flow's design area after the tree less the tap
-cells, r05 from sign-off's cell_area_um2. r01 has only its synthesised
+cells, r05 and r06 from sign-off's cell_area_um2. r01 has only its synthesised
 area, marked (s).
 
 =====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========  ===========
@@ -23,4 +27,5 @@ r02    3023667      placed     4         -0.135     -0.231      -0.045    \-    
 r03    3805f4e      placed     4         +0.307     0.000       -0.043    \-     \-             75,185      844,781
 r04    929ee8f      tree (x)   4         +0.156     0.000       -0.034    \-     \-             75,569      922,152
 r05    da18b1a      GDS        4         -0.683     -0.683      +0.020    75     1,262         79,497      918,435
+r06    76e43d9      GDS        4         -1.183     -4.031      +0.062    0      0             83,396      964,850
 =====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========  ===========
