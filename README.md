@@ -14,23 +14,19 @@ The block is flat, in sky130hd, at 75 MHz (clk_core, 13.333 ns) at
 ss_100C_1v60, with six kit SRAM macros, three clocks (clk_core, hclk,
 tclk) and two modes (func, shift).
 
-![Layout of run r05](runs/r05/layout_small.png)
+![Layout of run r06](runs/r06/layout_small.png)
 
-The block is not signed off. Run r05 takes the frozen RTL at full size to
-GDS: scan chains, clock trees, global and detailed route, filler cells and
-GDS. The whole `signoff run` of r05, in both modes at all three corners,
-gives SIGNOFF FAIL, with every miss listed in `signoff/pending`
-(`runs/r05/signoff_run.txt`; figures in `runs/signoff.csv`). These pass:
-lock, design, bench, coverage, mutants, size, equiv, rtl, crossings,
-placement, macros, grid, power (168.83 mW), IR drop, parasitics, corners,
-sdc, constrained, exceptions and goals. These fail: structure, antenna,
-routing, drc, lvs, electrical, slack, clocks and gatesim. The gatesim miss
-was the bench's expectation of SRAM content at power-up; after the bench
-fix, `signoff run --only design,bench,gatesim` passes bench and all 24
-gatesim runs (`runs/r05/signoff_gatesim_after_bench_fix.txt`). The
-structure miss was two AHB-Lite inputs that the slave ignores; they are
-now listed under [[allow]]. Run r05's layout was built by the flow files of
-commit 2b92fd3, and its sign-off run read the configuration of that commit.
+The block is not signed off. Run r06 (`runs/r06.rst`) takes the frozen RTL
+at full size to GDS with the scripted clock trees, a global route with no
+overflow and a detailed route with no violation. Its whole `signoff run`,
+in both modes at ss, tt and ff, gives SIGNOFF FAIL with 21 checks passed
+(`runs/r06/signoff_run.txt`). DRC, LVS, routing, antenna, hold, output
+setup, port-register skew, IR drop and power pass. Four checks still fail:
+setup on the scan_in port budgets (-1.18 ns), 32 slew and 2 capacitance
+pins, clock-pin slew on one leaf net at tt, and the record of figures. A
+fifth, structure, failed on an unread AHB-Lite input that is now listed and
+passes on r06's database. Each open item is in `signoff/pending` with its
+figure and cause. Release 1.0 has not been made (see Release).
 
 ## RTL freeze
 
@@ -41,32 +37,39 @@ report, review or failing test behind it.
 
 ## Targets and results
 
-Function figures are from `signoff run --only lock,design,bench,coverage,mutants`
-on commit da18b1a. Layout figures are from run r05 (`runs/r05.rst`), whose
-RTL is that of commit da18b1a, and from the project's own checks on its
-routed database (`make checks`, reports in `runs/r05/checks/`).
+Function figures are from the whole sign-off run of r06. Layout figures are
+from run r06 (`runs/r06.rst`): sign-off's own figures, and the project's own
+checks on its routed database with extracted parasitics (`make checks`,
+reports in `runs/r06/checks/`). r06's stages ran from the commits named in
+its record; its final database is from commit 76e43d9 and was built
+without the ECO stage.
 
-| Target | Requirement | Measured | Where | State |
+| Target | Requirement | Measured (r06) | Where | State |
 |---|---|---|---|---|
 | Throughput | 4 complex samples per clk_core cycle | 4.0 (`FIGURE samples_per_cycle`, workload run) | signoff bench | met |
 | Bench | every run passes on RTL | 17 of 17 items | signoff bench | met |
-| Coverage | 90% lines and branches | 97.3% lines, 96.0% branches | signoff coverage | met |
-| Mutants | 85% of 30, 70% of 20 control | 100% of 30, 95% of 20 control | signoff mutants | met |
-| Setup, ss | 0 ns | func: clk_core +0.12 ns on every functional path, -0.68 ns on the scan_out[0] port budget; hclk +3.78 ns. shift: tclk +15.63 ns (flow's extraction, `runs/r05/final_slack_*.txt`) | r05 final | open (scan_out[0]) |
-| Hold, ss and ff | 0 ns | func ff clk_core +0.020 ns, hclk +0.137 ns; shift ff +0.100 ns (flow's extraction) | r05 final | met in the flow's view |
+| Coverage | 90% lines and branches | 98.2% lines, 97.6% branches | signoff coverage | met |
+| Mutants | 85% of 30, 70% of 20 control | 100% of 30, 100% of 20 control | signoff mutants | met |
+| Setup | 0 ns, both modes, ss, tt, ff | func ss -1.183 ns on 20 scan_in endpoints (every other path passes); shift passes | signoff slack | missed |
+| Hold | 0 ns, both modes, ss, tt, ff | +0.062 ns worst | signoff slack | met |
+| Electrical | 0.75 ns slew, Liberty capacitance | 32 pins over 0.75 ns (0.90 ns worst), 2 SRAM dout pins at 32.0 fF | signoff electrical | missed |
+| Clocks | clock-pin slew 150 ps at tt, port-register skew 0.5 ns func, 1.2 ns shift | slew 256 ps on 10 flops; port-register skew passes | signoff clocks | missed |
 | Utilization at the floorplan | 48% (synthesised cells plus macros over core) | 48.00% | `make check-utilization` | met |
-| Placed instances | about 39,000 (estimate) | 79,497 routed (N_TAPS = 4) | r05 | see Sizing |
-| Scan chains | 8, within 10%, lockup latch, no chain ending on a synchroniser's first stage | 8 chains of 1,146 to 1,147 flops (0.09%); one lockup latch; flush passes on the final netlist and fails on a broken chain | `make scan-flush`, `make check-scan_balance` | met |
-| Clock muxes | side by side near the die centre | (1529.04, 1006.40) and (1534.56, 1006.40) um, under tclk's pin | r05 | met |
-| Insertion delay | 3.0 ns target, at most 3.5 ns, both modes, every corner | 7.94 ns ss, 4.46 ns tt, 3.02 ns ff (func clk_core); 7.53 ns ss (shift) | `make check-clock_tree` | missed |
-| Skew among unscheduled flops | at most 0.6 ns | 1.60 ns ss, 0.95 ns tt, 0.66 ns ff (func clk_core); 2.95 ns ss (shift) | `make check-clock_tree` | missed |
-| Skew schedule | offsets within 2.0 ns, routed within 200 ps | written offsets -0.40 to +0.87 ns at ss; 3 pins routed up to 0.323 ns off their column | `make check-skew_schedule` | missed |
-| Hold buffers | under 8% of cell area | 1.39% (1,282 buffers, 12,736 um2) | `make check-hold_buffers` | met |
-| Global route | no overflow | 75 gcells at the south SRAMs' top edge | r05 | missed |
-| Detailed route | clean | 1,262 violations after five iterations | r05 | missed |
-| Antennas | none | 438 nets (repair off) | signoff antenna | missed |
-| DRC and LVS | clean | drc: m1.2 and other markers from the unfinished route; lvs: 80 shorts | signoff drc, lvs | missed |
-| Static IR drop | 3% per rail, 10 mW per SRAM | 0.38% VDD, 0.37% VSS, fed at the 146 met5 strap ends of each rail on the die edge (typical SRAM views: estimate) | signoff ir | met |
+| Die area | at most 4,863,000 um2 | 4,862,800 um2 | signoff goals | met |
+| Placed instances | about 39,000 (estimate) | 83,396 routed (N_TAPS = 4) | signoff | see Sizing |
+| Scan chains | 8, within 10%, lockup latch, no chain ending on a synchroniser's first stage, tails near scan_out | 8 chains of 1,146 to 1,147 flops; one lockup latch; tails 180 to 235 um from the north window; flush passes on the final netlist and fails on a broken chain | `make scan-flush`, `make check-scan_balance`, `make floorplan-check` | met |
+| Clock muxes | side by side at the core centre | at the core centre | r06 | met |
+| Insertion delay | at most 3.5 ns, both modes, every corner | 3.95 ns ss, 2.19 ns tt, 1.48 ns ff (func clk_core); 3.97 ns ss (shift) | `make check-clock_tree` | missed at ss |
+| Skew among unscheduled flops | at most 0.6 ns | 1.34 ns ss, 0.72 ns tt, 0.48 ns ff (func clk_core) | `make check-clock_tree` | missed at ss, tt |
+| Skew schedule | offsets within 2.0 ns, routed within 200 ps | every plan offset 0.00 ns; 31 entries more than 0.2 ns off after routing | `make check-skew_schedule` | missed |
+| Hold buffers | under 8% of cell area | 0.18% | `make check-hold_buffers` | met |
+| Global route | no overflow | 0 | r06 | met |
+| Detailed route | clean | 0 violations | r06, signoff routing | met |
+| Antennas | none | none | signoff antenna | met |
+| DRC and LVS | clean | clean | signoff drc, lvs | met |
+| Static IR drop | 3% per rail, 10 mW per SRAM | 0.387% (6.97 mV), fed at the 146 met5 strap ends of each rail (typical SRAM views: estimate) | signoff ir | met |
+| Power | (reported) | 172.09 mW, SRAMs at 10 mW each (estimate) | signoff power | \- |
+| Four-state reset | no control output unknown after reset | passes on the synthesised and final netlists; fails on its bad input | `make four-state` | met |
 
 ## Sizing and outline
 
@@ -104,26 +107,31 @@ You need these tools, as installed on the project's machines:
 - `signoff` (the sign-off command; version 1.6d was used),
 - OpenROAD flow scripts in `$FLOW_HOME`, with OpenROAD and KLayout,
 - Yosys with the slang frontend built in,
-- Verilator 5,
+- Verilator 5 and Icarus Verilog,
 - Python 3 with numpy and pytest,
 - the sky130A kit in `$PDK_ROOT`, with its SRAM macros.
 
 | Command | What it does |
 |---|---|
-| `make test` | The test command: model tests, a check that the committed vectors equal a fresh generation, `signoff run --only lock,design,bench,coverage,mutants`, the flow through placement, `signoff run --early` on the placed database, the floorplan and scan check and its two faults, a scan flush of the placed netlist, and the own checks on their bad inputs |
+| `make test` | The test command. The flow runs through global placement while the model tests, the vector check, the own checks on their bad inputs, the four-state check of the synthesised netlist and `signoff run --only lock,design,bench,coverage,mutants` run beside it; then `signoff run --early` on the placed database, and the floorplan and scan check with its faults and a scan flush on a stitched copy of it |
 | `make place` | Synthesis, floorplan, placement with scan chains, reports and pictures into `build/gdc/` |
-| `make cts` | Clock trees, timing repair, reports, the clock-tree picture and the written skew schedule |
-| `make route` | Global route with repair, detailed route and filler cells |
+| `make cts` | Clock trees, timing repair, reports, the latency table, the clock-tree picture and the written skew schedule |
+| `make grt` | Global route with repair and antenna repair |
+| `make route` | Detailed route and filler cells |
+| `make eco` | Repair on the routed database with the kit's extraction, and a new route |
 | `make final` | Final database, netlist, parasitics, GDS, reports and pictures |
-| `make signoff` | Everything above, then a whole `signoff run`, the scan flush and its fault, and the own checks and their faults |
-| `make checks` | The own checks on the routed design: utilization by the plan's definition, insertion delay and skew in both modes at three corners, the skew schedule against the routed arrivals, hold-buffer area, chain balance |
+| `make signoff` | Everything above, then a whole `signoff run`, the scan flush and its fault, the own checks and their faults, the hand-off views and their faults, and the four-state check and its fault |
+| `make checks` | The own checks on the routed design: utilization by the specification's definition, insertion delay and skew in both modes at three corners, the skew schedule against the routed arrivals, hold-buffer area, chain balance |
+| `make views` | The hand-off set in `build/gdc/handoff/`: GDS, LEF abstract, Liberty models, netlist, SPEF, integration SDCs and the routed skew schedule |
+| `make four-state` | Icarus Verilog run of the synthesised and final netlists; no control output may be unknown after reset |
 | `make scan-flush` | Shifts a pattern through all eight chains of the final netlist and reports their lengths |
-| `make early` | `signoff run signoff/gdc.toml --early` on the placed database |
-| `make floorplan-check` | The project's check of utilization, macro rows, channels, pin sides, layers, scan flops, chains and lockup latches |
+| `make floorplan-check` | The project's check of utilization, macro rows, channels, pin sides, layers, scan flops, chains, chain ends and lockup latches |
 | `sh tests/run_bench.sh [test ...]` | The bench's twelve runs with Verilator, outside signoff |
 
-`.ci/run` installs the Python packages into a virtual environment and
-calls `make test`.
+`.ci/run` installs Icarus Verilog when it is missing and the Python
+packages into a virtual environment, and calls `make test`. From a fresh
+clone of commit 69395f1 with an empty HOME, on 6 of the machine's cores
+(`taskset`) while a flow run used others, it passed in 729 s (12 min 9 s).
 
 `build/` holds every result. Each flow stage reruns only when the hash of
 its inputs changes.
@@ -146,40 +154,49 @@ its inputs changes.
 
 Closed:
 
-- Specification, interface rules and review table, including the six cases
-  of the second reading (R-1 to R-6).
+- Specification (`doc/gdc.rst`), with its floorplan, power grid, clock and
+  scan chapters; interface rules; integration notes; review table.
 - Bit-exact model with 20 tests; six vector cases.
 - Full RTL at N_TAPS = 4, frozen at da18b1a; bench of twelve runs, all
-  passing under signoff; coverage and mutants above their bars.
-- One control mutant survives (`!engine_reads_pending` inverted in the
-  engine's LMS start). It only starts the LMS step three cycles earlier
-  with the same tap words, and shortens a lane hold, whose length the
-  specification leaves free, so no port shows it.
-- Scan: every flop a scan flop, eight chains stitched by location within
-  one flop of each other, one lockup latch where chain 0 leaves the
-  register tree, no chain ending on a synchroniser's first stage. The
-  flush test passes on the post-tree netlist and fails on a broken chain.
-- Both clock muxes fixed side by side at the core's mid height, under
-  tclk's pin.
-- The written skew schedule (`constraints/skew_schedule.csv`), built from
-  r05's tree at ss, tt and ff, every offset within 2.0 ns.
-- The own checks and their bad inputs; each check fails on its bad input
-  (`make checks-fault`).
-- Early sign-off check (lock, sdc, constrained, exceptions, taps) on the
-  stitched placement passes in both modes.
+  passing under signoff; coverage and mutants above their bars. The last
+  surviving control mutant (`!engine_reads_pending` inverted in the
+  engine's LMS start) is caught by the collide run's hold sweep.
+- Floorplan: SRAM edges on the gcell grid, u_taps and u_kstate facing the
+  core (chosen by a global route of both, `runs/floorplan_study.rst`), local
+  ties for constant SRAM inputs. Global route with no overflow, detailed
+  route with no violation, antennas, DRC and LVS clean (r06).
+- Scan: eight chains within one flop of each other, one lockup latch, tails
+  near the north window; scan_out meets its budget (r06). Flush and
+  four-state checks pass on the final netlist and fail on their bad inputs.
+- Hold at every corner, port-register skew, IR drop and hold-buffer area
+  (r06).
+- CI: `make test` with the four-state check, timed above.
 
 Open, and why:
 
-- The placed count is about twice the plan's estimate (see Sizing).
-- Insertion delay misses the 3.0 ns target and the 3.5 ns limit: the kit's
-  tree builder gives 5.75 to 8.14 ns at ss (core tree). The clock ports'
-  wires to the central muxes, the builder's delay chain that matches the
-  gated branches and the SRAMs, and eight buffer levels add up. A trunk
-  built by the flow's own script is the next work.
-- Global routing ends with 75 overflowed gcells, all at the south SRAMs'
-  top edge on met2. Detailed routing is left to resolve them, against the
-  plan's rule of no overflow before detailed routing.
-- Antenna repair is off, because it stops on that overflow (GRT-0232);
-  global routing found 461 antenna violations.
+- Setup on the scan_in budgets in func at ss (-1.18 ns, r06): the chains
+  started at the far end of their sectors. They now start beside their
+  scan_in pins (commit 15f3ffc), which has not been through a routed run.
+- 32 slew and 2 capacitance pins (r06): the ECO stage stopped on DRT-1010
+  (the router cannot read back some of its own wires), and r06's final
+  database was built without it. The ECO stage now routes every signal net
+  again after the repair; it was tried on r06's routed database only (see
+  `runs/r06.rst`).
+- Clock trees: insertion delay 3.95 ns and skew 1.34 ns at ss (r06) against
+  3.5 ns and 0.6 ns; clock-pin slew 256 ps at tt on one leaf net. The tree
+  was trimmed on placement estimates, which the routed tree misses by
+  about 1 ns and by different amounts for each branch. A shorter tree
+  (`runs/r06_tree_study.rst`, run r07) and a trim after routing are the
+  next steps.
+- The skew schedule's routed check (31 entries off by more than 0.2 ns) for
+  the same reason.
+- The record of sign-off figures (`runs/signoff.csv`) holds r05's figures.
+- The placed count is about twice the first estimate (see Sizing).
 - `make lvs` of the kit flow does not work as installed; LVS is left to
   `signoff`.
+
+## Release
+
+Release 1.0 has not been made. It needs one `make signoff` of a clean
+checkout of the release commit with every check passing, and the
+`signoff run --release` after it.
