@@ -849,28 +849,32 @@ Latency budget
 --------------
 
 The budget is taken at ss from the kit's ss Liberty, with the 5% late
-derate. The figures of run r06's tree are from its latency table
-(``4_clock_latency.txt``, placement parasitics, func mode, clk_core):
+derate. The figures of run r06's tree are from its latency table at the
+tree stage (placement parasitics, func mode, clk_core, ungated branches
+unless marked):
 
-=============================================  ===========  ==============
-Segment                                        Budget       Run r06
-=============================================  ===========  ==============
-Port, port buffer and wire to the mux          about 0.8    0.65
-Clock mux (mux2_4)                             about 0.42   0.46
-Head and root buffers                          \-           0.83
-Trunk driver and its wire                      about 0.7    0.76
-Clock gate (sdlclkp_4), gated branches         0.42 to 0.52 0.68
-Leaf levels                                    about 0.5    1.14 (ungated)
-Mean arrival of the unscheduled flops          2.7          3.91
-=============================================  ===========  ==============
+=============================================  ============  ==============
+Segment                                        Budget        Run r06
+=============================================  ============  ==============
+Port, port buffer and wire to the mux          about 0.8     0.65
+Clock mux (mux2_4)                             about 0.42    0.46
+Head and root buffers                          \-            0.76
+Trunk driver and its wire                      about 0.7     0.49
+Clock gate (sdlclkp_4), gated branches         0.42 to 0.52  0.71
+Leaf levels                                    about 0.5     1.82
+Mean arrival of the unscheduled flops          2.7           4.30
+=============================================  ============  ==============
 
 The tree is designed for a mean arrival of the unscheduled flops of 2.7 ns
 at ss, with a spread of at most 0.45 ns within each tree. The latest
 unscheduled flop then arrives near 2.7 + 0.45 / 2 = 2.93 ns, and a late
 offset of up to 0.4 ns from the skew schedule still ends under the 3.5 ns
-insertion limit. Run r06's tree misses this budget by about 1.2 ns. The
-head and root levels that the mux's load called for and the kit builder's
-two leaf levels cost about 1 ns more than planned.
+insertion limit. The head and root levels that the mux's load called for,
+and the kit builder's root buffer and one or two levels below each trunk,
+cost more than planned. On the routed database the same tree's mean was
+3.22 ns at ss, its latest pin 3.95 ns and its spread 1.34 ns, because the
+placement estimate that the tree was trimmed on missed each branch by a
+different amount.
 
 In shift both trees run on tclk, so the skew limit covers both trees as one
 clock. Their mean arrivals from tclk must therefore match within 0.1 ns at

@@ -26,6 +26,6 @@ r01    8146827      placed     6         +0.273     0.000       +0.138    \-    
 r02    3023667      placed     4         -0.135     -0.231      -0.045    \-     \-             75,443      844,695
 r03    3805f4e      placed     4         +0.307     0.000       -0.043    \-     \-             75,185      844,781
 r04    929ee8f      tree (x)   4         +0.156     0.000       -0.034    \-     \-             75,569      922,152
-r05    da18b1a      GDS        4         -0.683     -0.683      +0.020    75     1,262         79,497      918,435
-r06    76e43d9      GDS        4         -1.183     -4.031      +0.062    0      0             83,396      964,850
+r05    da18b1a      GDS        4         -0.683     -0.683      +0.020    75     1,262          79,497      918,435
+r06    76e43d9      GDS        4         -1.183     -4.031      +0.062    0      0              83,396      964,850
 =====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========  ===========
