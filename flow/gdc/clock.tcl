@@ -4,12 +4,16 @@ source $::env(GDC_ROOT)/flow/lib/clock_trim.tcl
 
 # Trim the branches to the skew plan on placement parasitics
 clock_cells_status PLACED
+clock_collapse_roots
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 set reference [clock_trim]
 clock_trim $reference
-clock_trim $reference
 set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 1 -right 1
+detailed_placement
+
+# Trim once more on the legalised delay cells
+clock_trim $reference
 detailed_placement
 estimate_parasitics -placement
 

@@ -119,19 +119,17 @@ proc clock_centre {items} {
 
 # Tree structure
 # At ss every buffer level costs 0.35 to 0.5 ns, so the trunk is one level
-# deep: every branch driver stands beside the mux and drives its own wire
-# to its registers, where the kit builder adds the leaf levels. The
-# builder's root buffer stays: without it, run r06's trunk drivers drove the
-# builder's 16 H-tree buffers of each cluster directly, at up to 1.14 ns of
-# slew. The mux
-# drives one head buffer beside it, since its own drive at ss took 0.9 ns
-# into the root buffers and gates of run r06's first tree. Ungated
-# clusters have one trunk driver each, on root buffers beside the mux. A
-# clock gate drives one leaf buffer for each of its clusters, so its
-# branch has one level more, and hangs on the head itself. Macro clock
-# pins get a driver beside the mux and a trimmed buffer at the pin; early
-# ones hang on a root buffer of their own. The drivers of long wires are
-# trimmed between strong sizes only, to keep their slew.
+# deep: every branch driver stands near the mux and drives its own wire to
+# its registers, where the kit builder adds one level of leaf buffers. The
+# builder's root buffer is taken out after the build, which saved 0.27 ns
+# on every clock pin of run r06's placement. The mux drives one head buffer
+# for the root buffers and two for the clock gates, since its own drive at
+# ss took 0.9 ns into the root buffers and gates of run r06's first tree.
+# Ungated clusters have one trunk driver each, on two root buffers for each
+# quadrant. A clock gate drives one leaf buffer for each of its clusters,
+# so its branch has one level more. Macro clock pins get a trimmed driver
+# near the mux and a clkbuf_4 at the pin, and early ones hang on a root
+# buffer of their own.
 set early_offset -0.3
 set branches {}
 set leaf_nets {}
@@ -140,6 +138,37 @@ set cell_count 0
 proc clock_add {master name input output x y} {
   incr ::cell_count
   return [clock_buffer $master $name $input $output $x $y]
+}
+
+# Connect a cluster's clock pins to its branch net
+# The kit builder skips a net with one sink, which would leave a long wire
+# on a flop's clock pin, so a lone pin gets a small buffer beside it.
+proc clock_connect {cluster net} {
+  if {[llength $cluster] == 1} {
+    lassign [lindex $cluster 0] iterm x y
+    set name [$net getName]_pin
+    set pin_net [clock_net $name]
+    clock_add sky130_fd_sc_hd__clkbuf_4 $name $net $pin_net $x $y
+    $iterm connect $pin_net
+    return
+  }
+  foreach item $cluster {
+    [lindex $item 0] connect $net
+  }
+}
+
+# Move a driver to the middle of its loads
+proc clock_centre_driver {inst} {
+  set loads {}
+  foreach iterm [[[clock_output $inst] getNet] getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list $iterm $x $y]
+    }
+  }
+  if {[llength $loads]} {
+    clock_place $inst {*}[clock_centre $loads]
+  }
 }
 
 # A point on a ring around the mux, toward a cluster
@@ -189,14 +218,26 @@ foreach tree {core reg} {
     $iterm disconnect
   }
 
-  # Head buffer, then root buffers beside the mux, one for each quadrant
+  # Head buffers beside the mux, one for the roots and two for the gates
   set head_net [clock_net clock_${tree}_head]
   clock_add sky130_fd_sc_hd__clkbuf_16 clock_${tree}_head $mux_net $head_net {*}$centre
+  set gate_heads {}
+  foreach index [expr {$tree eq "core" ? {0 1} : {0}}] {
+    set net [clock_net clock_${tree}_head_gates_$index]
+    clock_add sky130_fd_sc_hd__clkbuf_16 clock_${tree}_head_gates_$index $mux_net $net {*}$centre
+    lappend gate_heads $net
+  }
+  set gate_turn 0
+
+  # Root buffers, two for each quadrant
+  # A root with 17 trunk drivers took 0.45 ns at ss in run r06's tree.
   set roots {}
   foreach quadrant [expr {$tree eq "core" ? {0 1 2 3} : {0}}] {
-    set net [clock_net clock_${tree}_root_$quadrant]
-    clock_add sky130_fd_sc_hd__clkbuf_16 clock_${tree}_root_$quadrant $head_net $net {*}$centre
-    lappend roots $net
+    foreach half [expr {$tree eq "core" ? {0 1} : {0}}] {
+      set net [clock_net clock_${tree}_root_[llength $roots]]
+      clock_add sky130_fd_sc_hd__clkbuf_16 clock_${tree}_root_[llength $roots] $head_net $net {*}$centre
+      lappend roots $net
+    }
   }
   set early_root ""
   foreach iterm $macro_pins {
@@ -207,10 +248,17 @@ foreach tree {core reg} {
     }
   }
   proc clock_root {roots x y} {
-    return [lindex $roots [expr {[llength $roots] > 1 ? [clock_quadrant $x $y] : 0}]]
+    if {[llength $roots] == 1} {
+      return [lindex $roots 0]
+    }
+    set quadrant [clock_quadrant $x $y]
+    set half [expr {[incr ::clock_root_turn($quadrant)] % 2}]
+    return [lindex $roots [expr {2 * $quadrant + $half}]]
   }
   set trunk_index 0
   set leaf_index 0
+  set gate_index 0
+  set gate_fanout 4
 
   # Ungated registers by plan group, one trunk driver for each cluster
   set by_group [dict create]
@@ -226,9 +274,7 @@ foreach tree {core reg} {
       set net [clock_net $name]
       lassign [clock_centre $cluster] x y
       clock_add sky130_fd_sc_hd__clkbuf_16 $name [clock_root $roots $x $y] $net {*}[clock_ring $centre $x $y]
-      foreach item $cluster {
-        [lindex $item 0] connect $net
-      }
+      clock_connect $cluster $net
       lappend leaf_nets $name
       set label [expr {$group eq "" ? "${tree}_registers_$trunk_index" : "${group}_$trunk_index"}]
       lappend branches [list $label $tree $offset [list $name] $name strong]
@@ -252,24 +298,52 @@ foreach tree {core reg} {
       lassign [clock_plan_group [lindex $item 0]] group offset
       dict lappend by_group [list $group $offset] $item
     }
-    [$gate findITerm CLK] connect $head_net
+    [$gate findITerm CLK] connect [lindex $gate_heads [expr {[incr gate_turn] % [llength $gate_heads]}]]
     clock_place $gate {*}$centre
 
     # Each group of the gate gets leaf buffers of its own beside it
+    set clusters {}
     dict for {key group_items} $by_group {
-      lassign $key group offset
       foreach cluster [clock_clusters $group_items] {
-        set leaf clock_${tree}_leaf_$leaf_index
-        set leaf_net [clock_net $leaf]
-        clock_add sky130_fd_sc_hd__clkbuf_16 $leaf $gated $leaf_net {*}[clock_ring $centre {*}[clock_centre $cluster]]
-        foreach item $cluster {
-          [lindex $item 0] connect $leaf_net
-        }
-        lappend leaf_nets $leaf
-        set label [expr {$group eq "" ? "${gate_name}_$leaf_index" : "${group}_$leaf_index"}]
-        lappend branches [list $label $tree $offset [list $leaf] $leaf strong]
-        incr leaf_index
+        lappend clusters [list {*}$key $cluster]
       }
+    }
+
+    # Copies of the gate share its enables
+    # The engine gate with its 16 leaf buffers took 0.9 ns at ss in run
+    # r06's tree, so every gate_fanout leaf buffers get a gate of their own.
+    set gate_cells [list $gate]
+    set drivers [list $gated]
+    for {set first $gate_fanout} {$first < [llength $clusters]} {incr first $gate_fanout} {
+      set copy [odb::dbInst_create $block [$gate getMaster] clock_${tree}_gate_$gate_index]
+      foreach pin {GATE SCE} {
+        [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      [$copy findITerm CLK] connect [lindex $gate_heads [expr {[incr gate_turn] % [llength $gate_heads]}]]
+      set copy_net [clock_net clock_${tree}_gate_$gate_index]
+      [$copy findITerm GCLK] connect $copy_net
+      clock_place $copy {*}$centre
+      lappend gate_cells $copy
+      lappend drivers $copy_net
+      incr gate_index
+      incr cell_count
+    }
+
+    set index 0
+    foreach item $clusters {
+      lassign $item group offset cluster
+      set leaf clock_${tree}_leaf_$leaf_index
+      set leaf_net [clock_net $leaf]
+      clock_add sky130_fd_sc_hd__clkbuf_16 $leaf [lindex $drivers [expr {$index / $gate_fanout}]] $leaf_net {*}[clock_ring $centre {*}[clock_centre $cluster]]
+      clock_connect $cluster $leaf_net
+      lappend leaf_nets $leaf
+      set label [expr {$group eq "" ? "${gate_name}_$leaf_index" : "${group}_$leaf_index"}]
+      lappend branches [list $label $tree $offset [list $leaf] $leaf strong]
+      incr leaf_index
+      incr index
+    }
+    foreach cell $gate_cells {
+      clock_centre_driver $cell
     }
   }
 
@@ -289,13 +363,15 @@ foreach tree {core reg} {
     incr trunk_index
     set leaf clock_${tree}_leaf_$leaf_index
     set leaf_net [clock_net $leaf]
-    set master [expr {$offset <= $early_offset ? "sky130_fd_sc_hd__clkbuf_16" : "sky130_fd_sc_hd__clkdlybuf4s50_2"}]
-    clock_add $master $leaf $trunk_net $leaf_net $x $y
+    clock_add sky130_fd_sc_hd__clkbuf_4 $leaf $trunk_net $leaf_net $x $y
     incr leaf_index
     $iterm connect $leaf_net
-    lappend branches [list $label $tree $offset [list $leaf] $leaf any]
+    lappend branches [list $label $tree $offset [list $head] $leaf strong]
   }
-  puts "clock_trunk: $tree tree, [llength $roots] root buffers, $trunk_index trunk drivers, [llength $gates] clock gates, $leaf_index leaf buffers, [llength $macro_pins] macro clock pins"
+  foreach root [concat $roots [expr {$early_root eq "" ? {} : [list $early_root]}]] {
+    clock_centre_driver [[$root getFirstOutput] getInst]
+  }
+  puts "clock_trunk: $tree tree, [llength $roots] root buffers, $trunk_index trunk drivers, [llength $gates] clock gates and $gate_index copies, $leaf_index leaf buffers, [llength $macro_pins] macro clock pins"
 }
 global_connect
 clock_branches_save $branches

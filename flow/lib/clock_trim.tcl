@@ -9,7 +9,9 @@ set ::clock_trim_masters {
   sky130_fd_sc_hd__clkbuf_2 sky130_fd_sc_hd__clkdlybuf4s15_2 sky130_fd_sc_hd__clkdlybuf4s18_2
   sky130_fd_sc_hd__clkdlybuf4s25_2 sky130_fd_sc_hd__clkdlybuf4s50_2
 }
-set ::clock_trim_strong {sky130_fd_sc_hd__clkbuf_16 sky130_fd_sc_hd__clkbuf_8}
+# Long-wire drivers keep clkbuf_16. A clkbuf_8 on a 0.46 pF trunk wire
+# gave 1.2 ns of slew in run r06's tree.
+set ::clock_trim_strong {sky130_fd_sc_hd__clkbuf_16}
 set ::clock_trim_tolerance 0.03
 
 proc clock_master {name} {
@@ -227,6 +229,24 @@ proc clock_reference {branches pin_lists means} {
   return [lindex [lindex [lsort -real -index 0 $levels] end] 0]
 }
 
+# Estimate the wires of a clock cell's nets again
+# A resize or an inserted cell drops the estimated wire of the nets on the
+# cell until the next estimate_parasitics, so every branch on the same root
+# or gate would look fast.
+proc clock_estimate_nets {inst} {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} {
+      est::estimate_parasitic_net [get_nets [$net getName]]
+    }
+  }
+}
+
+proc clock_swap {inst master} {
+  $inst swapMaster [clock_master $master]
+  clock_estimate_nets $inst
+}
+
 # Put a delay cell in front of a branch's first trim cell
 proc clock_insert_delay {inst} {
   set input [$inst findITerm A]
@@ -245,7 +265,29 @@ proc clock_insert_delay {inst} {
   $input connect $delay_net
   $cell setLocation {*}$location
   $cell setPlacementStatus PLACED
+  clock_estimate_nets $cell
   return $cell
+}
+
+# Take a delay cell out again
+proc clock_remove_delay {cell} {
+  set input [[$cell findITerm A] getNet]
+  set output [[$cell findITerm X] getNet]
+  set loads {}
+  foreach iterm [$output getITerms] {
+    if {![$iterm isOutputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  odb::dbInst_destroy $cell
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $input
+  }
+  odb::dbNet_destroy $output
+  foreach iterm $loads {
+    clock_estimate_nets [$iterm getInst]
+  }
 }
 
 # Walk one cell through its masters towards the target; return the error
@@ -253,7 +295,7 @@ proc clock_walk {inst masters pins mux target error} {
   set index [lsearch $masters [[$inst getMaster] getName]]
   if {$index < 0} {
     set index 0
-    $inst swapMaster [clock_master [lindex $masters 0]]
+    clock_swap $inst [lindex $masters 0]
     set error [expr {[clock_mean $pins] - $mux - $target}]
   }
   set best [list [expr {abs($error)}] $index $error]
@@ -263,7 +305,7 @@ proc clock_walk {inst masters pins mux target error} {
     if {$index < 0 || $index >= [llength $masters]} {
       break
     }
-    $inst swapMaster [clock_master [lindex $masters $index]]
+    clock_swap $inst [lindex $masters $index]
     set error [expr {[clock_mean $pins] - $mux - $target}]
     if {abs($error) < [lindex $best 0]} {
       set best [list [expr {abs($error)}] $index $error]
@@ -272,7 +314,7 @@ proc clock_walk {inst masters pins mux target error} {
       break
     }
   }
-  $inst swapMaster [clock_master [lindex $masters [lindex $best 1]]]
+  clock_swap $inst [lindex $masters [lindex $best 1]]
   return [lindex $best 2]
 }
 
@@ -283,6 +325,7 @@ proc clock_walk {inst masters pins mux target error} {
 # timed in functional mode.
 proc clock_trim {{reference ""}} {
   set block [ord::get_db_block]
+  estimate_parasitics -placement
   set branches [clock_branches_load]
   set pin_lists {}
   foreach branch $branches {
@@ -317,12 +360,24 @@ proc clock_trim {{reference ""}} {
       set error [clock_walk $inst [expr {[string match *_delay_* $cell_name] ? $::clock_trim_masters : $masters}] $pins $mux $target $error]
     }
     while {$error < -0.1 && [llength $cells] && $added < 200} {
+      set previous $error
       set delay [clock_insert_delay [$block findInst [lindex $cells 0]]]
       incr added
       set cells [linsert $cells 0 [$delay getName]]
       set error [expr {[clock_mean $pins] - $mux - $target}]
       set error [clock_walk $delay $::clock_trim_masters $pins $mux $target $error]
       set error [clock_walk [$block findInst [lindex $cells 1]] $masters $pins $mux $target $error]
+
+      # Keep the branch early rather than late when no delay cell fits
+      if {abs($error) >= abs($previous)} {
+        clock_remove_delay $delay
+        incr added -1
+        set cells [lrange $cells 1 end]
+        set inst [$block findInst [lindex $cells 0]]
+        set error [expr {[clock_mean $pins] - $mux - $target}]
+        set error [clock_walk $inst [expr {[string match *_delay_* [$inst getName]] ? $::clock_trim_masters : $masters}] $pins $mux $target $error]
+        break
+      }
     }
     set mark [expr {abs($error) <= 0.1 ? "" : " (off)"}]
     if {$mark ne ""} {
@@ -346,7 +401,7 @@ proc clock_trunk_nets {} {
   set block [ord::get_db_block]
   set nets {}
   foreach net [$block getNets] {
-    if {[regexp {^clock_(port_.*|(core|reg)_(head|root_[0-9]+))$} [$net getName]]} {
+    if {[regexp {^clock_(port_.*|(core|reg)_(head|head_gates_[0-9]+|root_[0-9]+))$} [$net getName]]} {
       lappend nets $net
     }
   }
@@ -366,7 +421,7 @@ proc clock_branch_cells {driver} {
       set input [$inst findITerm CLK]
     }
     set net [$input getNet]
-    if {[regexp {^clock_(core|reg)_(head|root_[0-9]+)$} [$net getName]] || [$net getName] in {core_clock reg_clock}} {
+    if {[regexp {^clock_(core|reg)_(head|head_gates_[0-9]+|root_[0-9]+)$} [$net getName]] || [$net getName] in {core_clock reg_clock}} {
       return [list [$net getName] $cells]
     }
     set inst [[$net getFirstOutput] getInst]
@@ -462,6 +517,46 @@ proc clock_latency_table {path} {
   puts $handle [join $lines \n]
   close $handle
   puts [join $lines \n]
+}
+
+# Take out the root buffer that the kit builder puts at the top of each
+# leaf net: the branch driver already stands there and drives the leaf
+# tree's first level, and the extra buffer costs 0.45 ns at ss.
+proc clock_collapse_roots {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach branch [clock_branches_load] {
+    set driver [$block findInst [lindex $branch 4]]
+    set net [[clock_output $driver] getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1} {
+      continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if {![string match clkbuf_0_* [$buffer getName]]} {
+      continue
+    }
+    set below [[clock_output $buffer] getNet]
+    set moved {}
+    foreach iterm [$below getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lappend moved $iterm
+      }
+    }
+    odb::dbInst_destroy $buffer
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbNet_destroy $below
+    incr removed
+  }
+  puts "clock_trim: $removed leaf tree root buffers taken out"
 }
 
 # Trim again on the current parasitics, after global route or in an ECO
