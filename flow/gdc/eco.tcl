@@ -79,7 +79,6 @@ foreach net [$block getNets] {
 
 # Repair on the extracted parasitics
 remove_fillers
-global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
@@ -88,7 +87,7 @@ if {[file exists $::env(GDC_ROOT)/flow/lib/clock_trim.tcl]} {
 }
 
 # Legalise only the new and resized cells
-# Unchanged cells are locked, so that their wires stay valid.
+# Unchanged cells are locked, so that the placement stays as routed.
 set moved 0
 set locked {}
 foreach inst [$block getInsts] {
@@ -110,9 +109,7 @@ foreach inst $locked {
 check_placement
 puts "eco: $moved new or resized cells legalised"
 
-# Tear up the wires of every net whose pins were added, removed, resized or moved
-# A net that kept its pins but lost a removed buffer still carries the old
-# wire to that buffer, which the router rejects as a non-orthogonal wire.
+# Nets whose pins were added, removed, resized or moved
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -136,19 +133,32 @@ foreach net [$block getNets] {
     dict set touched $name $net
   }
 }
-foreach net [dict values $touched] {
+
+# Route every signal net again
+# The router cannot read back some wires that it wrote itself: its jogs
+# at the SRAM pins and some met1 patches stop it with DRT-1010
+# (non-orthogonal wire), on nets that the repair never touched, as r06's
+# first ECO showed. So the ECO tears up every signal wire and routes the
+# repaired netlist again, from a fresh global route with the flow's layer
+# adjustments.
+set torn 0
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr torn
   }
 }
-puts "eco: [dict size $touched] nets rerouted"
+puts "eco: $torn nets torn up, [dict size $touched] of them with changed pins"
 
-# Route the changed nets
 set_routing_layers -signal met1-met4
-global_route -end_incremental -congestion_report_file $report_dir/congestion.rpt
+source $::env(GDC_ROOT)/flow/gdc/global_route_pre.tcl
+global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion.rpt -verbose
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
-if {[repair_antennas -ratio_margin 30 -iterations 5]} {
+for {set round 0} {$round < 2 && [repair_antennas -ratio_margin 30 -iterations 5]} {incr round} {
   detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 }
 check_antennas -report_file $report_dir/antennas.rpt
