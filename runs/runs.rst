@@ -11,7 +11,9 @@ the scan_out[0] port budget, and every functional path has +0.12 ns. r06's
 figures are sign-off's, in both modes at every corner; its WNS and TNS are
 on the scan_in port budgets (20 endpoints), its final database was built
 without the ECO stage, and its stages ran from the commits named in its
-record, the last being 76e43d9.
+record, the last being 76e43d9. r07 is r06's placement with the tree of
+commit d30fa9b; its figures are sign-off's too, on the same scan_in
+budgets (28 endpoints).
 
 Area is the standard-cell area at the stage reached, without macros, tap,
 fill or decap cells: r02 and r03 from the floorplan check of the placed
@@ -28,4 +30,5 @@ r03    3805f4e      placed     4         +0.307     0.000       -0.043    \-    
 r04    929ee8f      tree (x)   4         +0.156     0.000       -0.034    \-     \-             75,569      922,152
 r05    da18b1a      GDS        4         -0.683     -0.683      +0.020    75     1,262          79,497      918,435
 r06    76e43d9      GDS        4         -1.183     -4.031      +0.062    0      0              83,396      964,850
+r07    3d225ae      GDS        4         -0.983     -7.407      +0.089    0      0              82,980      956,708
 =====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========  ===========
