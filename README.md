@@ -14,19 +14,20 @@ The block is flat, in sky130hd, at 75 MHz (clk_core, 13.333 ns) at
 ss_100C_1v60, with six kit SRAM macros, three clocks (clk_core, hclk,
 tclk) and two modes (func, shift).
 
-![Layout of run r06](runs/r06/layout_small.png)
+![Layout of run r07](runs/r07/layout_small.png)
 
-The block is not signed off. Run r06 (`runs/r06.rst`) takes the frozen RTL
+The block is not signed off. Run r07 (`runs/r07.rst`) takes the frozen RTL
 at full size to GDS with the scripted clock trees, a global route with no
-overflow and a detailed route with no violation. Its whole `signoff run`,
-in both modes at ss, tt and ff, gives SIGNOFF FAIL with 21 checks passed
-(`runs/r06/signoff_run.txt`). DRC, LVS, routing, antenna, hold, output
-setup, port-register skew, IR drop and power pass. Four checks still fail:
-setup on the scan_in port budgets (-1.18 ns), 32 slew and 2 capacitance
-pins, clock-pin slew on one leaf net at tt, and the record of figures. A
-fifth, structure, failed on an unread AHB-Lite input that is now listed and
-passes on r06's database. Each open item is in `signoff/pending` with its
-figure and cause. Release 1.0 has not been made (see Release).
+overflow and a detailed route with no violation; it shares its placement
+with run r06 (`runs/r06.rst`) and has the shorter tree. Its whole
+`signoff run`, in both modes at ss, tt and ff, gives SIGNOFF FAIL with 21
+checks passed (`runs/r07/signoff_run.txt`). DRC, LVS, routing, hold,
+output setup, port-register skew, IR drop and power pass. Still failing:
+setup on the scan_in port budgets (-0.98 ns), 55 slew and 1 capacitance
+pins, 2 antenna nets, clock-pin slew on 9 flops at tt, and the record of
+figures. Structure failed on an unread AHB-Lite input that is now listed.
+Each open item is in `signoff/pending` with its figure and cause. Release
+1.0 has not been made (see Release).
 
 ## RTL freeze
 
@@ -37,38 +38,39 @@ report, review or failing test behind it.
 
 ## Targets and results
 
-Function figures are from the whole sign-off run of r06. Layout figures are
-from run r06 (`runs/r06.rst`): sign-off's own figures, and the project's own
-checks on its routed database with extracted parasitics (`make checks`,
-reports in `runs/r06/checks/`). r06's stages ran from the commits named in
-its record; its final database is from commit 76e43d9 and was built
-without the ECO stage.
+Function and layout figures are from run r07 (`runs/r07.rst`): its whole
+sign-off run, and the project's own checks on its routed database with
+extracted parasitics (`make checks`, reports in `runs/r07/checks/`). r07
+is run r06's placement (commit 09530af) with the clock tree of commit
+d30fa9b and the skew schedule of 3d225ae, merged into main as 960dc43.
+Its final database was built without the ECO stage. r06's figures, with
+the earlier tree, are in its record.
 
-| Target | Requirement | Measured (r06) | Where | State |
+| Target | Requirement | Measured (r07) | Where | State |
 |---|---|---|---|---|
 | Throughput | 4 complex samples per clk_core cycle | 4.0 (`FIGURE samples_per_cycle`, workload run) | signoff bench | met |
 | Bench | every run passes on RTL | 17 of 17 items | signoff bench | met |
 | Coverage | 90% lines and branches | 98.2% lines, 97.6% branches | signoff coverage | met |
 | Mutants | 85% of 30, 70% of 20 control | 100% of 30, 100% of 20 control | signoff mutants | met |
-| Setup | 0 ns, both modes, ss, tt, ff | func ss -1.183 ns on 20 scan_in endpoints (every other path passes); shift passes | signoff slack | missed |
-| Hold | 0 ns, both modes, ss, tt, ff | +0.062 ns worst | signoff slack | met |
-| Electrical | 0.75 ns slew, Liberty capacitance | 32 pins over 0.75 ns (0.90 ns worst), 2 SRAM dout pins at 32.0 fF | signoff electrical | missed |
-| Clocks | clock-pin slew 150 ps at tt, port-register skew 0.5 ns func, 1.2 ns shift | slew 256 ps on 10 flops; port-register skew passes | signoff clocks | missed |
+| Setup | 0 ns, both modes, ss, tt, ff | func ss -0.983 ns on 28 scan_in endpoints (every other path passes); shift passes | signoff slack | missed |
+| Hold | 0 ns, both modes, ss, tt, ff | +0.089 ns worst | signoff slack | met |
+| Electrical | 0.75 ns slew, Liberty capacitance | 55 pins over 0.75 ns (0.90 ns worst, tree builder buffers of one leaf net), 1 SRAM dout pin at 29.0 fF | signoff electrical | missed |
+| Clocks | clock-pin slew 150 ps at tt, port-register skew 0.5 ns func, 1.2 ns shift | slew 200 ps on 9 flops; port-register skew passes | signoff clocks | missed |
 | Utilization at the floorplan | 48% (synthesised cells plus macros over core) | 48.00% | `make check-utilization` | met |
-| Die area | at most 4,863,000 um2 | 4,862,800 um2 | signoff goals | met |
-| Placed instances | about 39,000 (estimate) | 83,396 routed (N_TAPS = 4) | signoff | see Sizing |
+| Die area | at most 4,863,000 um2 | 4,862,764 um2 | signoff goals | met |
+| Placed instances | about 39,000 (estimate) | 82,980 routed (N_TAPS = 4) | signoff | see Sizing |
 | Scan chains | 8, within 10%, lockup latch, no chain ending on a synchroniser's first stage, tails near scan_out | 8 chains of 1,146 to 1,147 flops; one lockup latch; tails 180 to 235 um from the north window; flush passes on the final netlist and fails on a broken chain | `make scan-flush`, `make check-scan_balance`, `make floorplan-check` | met |
-| Clock muxes | side by side at the core centre | at the core centre | r06 | met |
-| Insertion delay | at most 3.5 ns, both modes, every corner | 3.95 ns ss, 2.19 ns tt, 1.48 ns ff (func clk_core); 3.97 ns ss (shift) | `make check-clock_tree` | missed at ss |
-| Skew among unscheduled flops | at most 0.6 ns | 1.34 ns ss, 0.72 ns tt, 0.48 ns ff (func clk_core) | `make check-clock_tree` | missed at ss, tt |
-| Skew schedule | offsets within 2.0 ns, routed within 200 ps | every plan offset 0.00 ns; 31 entries more than 0.2 ns off after routing | `make check-skew_schedule` | missed |
-| Hold buffers | under 8% of cell area | 0.18% | `make check-hold_buffers` | met |
-| Global route | no overflow | 0 | r06 | met |
-| Detailed route | clean | 0 violations | r06, signoff routing | met |
-| Antennas | none | none | signoff antenna | met |
+| Clock muxes | side by side at the core centre | at the core centre | r07 | met |
+| Insertion delay | at most 3.5 ns, both modes, every corner | 2.87 ns ss, 1.55 ns tt, 1.04 ns ff (func clk_core); 2.87 ns ss (shift) | `make check-clock_tree` | met |
+| Skew among unscheduled flops | at most 0.6 ns | 0.88 ns ss, 0.45 ns tt, 0.28 ns ff (func clk_core and shift) | `make check-clock_tree` | missed at ss |
+| Skew schedule | offsets within 2.0 ns, routed within 200 ps | every plan offset 0.00 ns; 17 entries more than 0.2 ns off after routing | `make check-skew_schedule` | missed |
+| Hold buffers | under 8% of cell area | 0.02% | `make check-hold_buffers` | met |
+| Global route | no overflow | 0 | r07 | met |
+| Detailed route | clean | 0 violations | r07, signoff routing | met |
+| Antennas | none | 2 nets (r06: none) | signoff antenna | missed |
 | DRC and LVS | clean | clean | signoff drc, lvs | met |
-| Static IR drop | 3% per rail, 10 mW per SRAM | 0.387% (6.97 mV), fed at the 146 met5 strap ends of each rail (typical SRAM views: estimate) | signoff ir | met |
-| Power | (reported) | 172.09 mW, SRAMs at 10 mW each (estimate) | signoff power | \- |
+| Static IR drop | 3% per rail, 10 mW per SRAM | 0.387% (6.96 mV), fed at the 146 met5 strap ends of each rail (typical SRAM views: estimate) | signoff ir | met |
+| Power | (reported) | 170.22 mW, SRAMs at 10 mW each (estimate) | signoff power | \- |
 | Four-state reset | no control output unknown after reset | passes on the synthesised and final netlists; fails on its bad input | `make four-state` | met |
 
 ## Sizing and outline
@@ -164,32 +166,34 @@ Closed:
 - Floorplan: SRAM edges on the gcell grid, u_taps and u_kstate facing the
   core (chosen by a global route of both, `runs/floorplan_study.rst`), local
   ties for constant SRAM inputs. Global route with no overflow, detailed
-  route with no violation, antennas, DRC and LVS clean (r06).
+  route with no violation, DRC and LVS clean (r06 and r07).
+- Clock trees built by script: insertion delay under 3.5 ns in both modes
+  at every corner (r07), trees matched in shift.
 - Scan: eight chains within one flop of each other, one lockup latch, tails
-  near the north window; scan_out meets its budget (r06). Flush and
-  four-state checks pass on the final netlist and fail on their bad inputs.
-- Hold at every corner, port-register skew, IR drop and hold-buffer area
-  (r06).
-- CI: `make test` with the four-state check, timed above.
+  near the north window; scan_out meets its budget. Flush and four-state
+  checks pass on the final netlist and fail on their bad inputs.
+- Hold at every corner, port-register skew, IR drop and hold-buffer area.
+- CI: `make test` with the four-state check passes from a fresh clone of
+  2350ce1 with an empty HOME in 986 s (16 min 26 s) on 6 cores (`taskset`)
+  while other runs used the rest of the machine.
 
 Open, and why:
 
-- Setup on the scan_in budgets in func at ss (-1.18 ns, r06): the chains
+- Setup on the scan_in budgets in func at ss (-0.98 ns, r07): the chains
   started at the far end of their sectors. They now start beside their
-  scan_in pins (commit 15f3ffc), which has not been through a routed run.
-- 32 slew and 2 capacitance pins (r06): the ECO stage stopped on DRT-1010
-  (the router cannot read back some of its own wires), and r06's final
-  database was built without it. The ECO stage now routes every signal net
-  again after the repair; it was tried on r06's routed database only (see
-  `runs/r06.rst`).
-- Clock trees: insertion delay 3.95 ns and skew 1.34 ns at ss (r06) against
-  3.5 ns and 0.6 ns; clock-pin slew 256 ps at tt on one leaf net. The tree
-  was trimmed on placement estimates, which the routed tree misses by
-  about 1 ns and by different amounts for each branch. A shorter tree
-  (`runs/r06_tree_study.rst`, run r07) and a trim after routing are the
-  next steps.
-- The skew schedule's routed check (31 entries off by more than 0.2 ns) for
-  the same reason.
+  scan_in pins (commit 15f3ffc, 338 to 507 um on r06's global placement),
+  which has not been through a routed run.
+- Slew, capacitance and antennas (r07: 55 slew pins, 1 capacitance pin, 2
+  antenna nets): the ECO stage that repairs them stopped on DRT-1010 in
+  r06, and r06's and r07's final databases were built without it. The
+  ECO stage now routes every signal net again after the repair
+  (`runs/r06.rst`, ECO). r07's slew pins sit at the tree builder's
+  buffers of one leaf net, where the tree takes the builder's root buffer
+  out.
+- Skew at ss (0.88 ns, r07) and the routed skew schedule (17 entries off):
+  the tree is trimmed on placement estimates only; a trim after routing is
+  the next step. Clock-pin slew on 9 flops at tt (200 ps) for the same
+  leaf-level reason.
 - The record of sign-off figures (`runs/signoff.csv`) holds r05's figures.
 - The placed count is about twice the first estimate (see Sizing).
 - `make lvs` of the kit flow does not work as installed; LVS is left to
