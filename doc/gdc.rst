@@ -817,64 +817,67 @@ Below each mux the clock script builds the upper levels of the tree:
 =================  ===========================================================
 Level              Cells
 =================  ===========================================================
-Head               One clkbuf_16 beside the mux, so that the mux drives one
-                   input only
-Root               Four clkbuf_16 beside the mux for the core tree (one for
-                   each quadrant of the core), one for the register tree
-Clock gate         Each bank's gate (sdlclkp_4 inside gdc_clock_gate) on the
-                   head, beside the mux, driving one clkbuf_16 for each
-                   cluster of its registers
-Trunk              One clkbuf_16 beside the mux for each cluster of ungated
-                   registers, driving its own wire out to the cluster
-Leaf               Built by the kit's tree builder below each trunk and
-                   gate-cluster net
+Head               One clkbuf_16 beside the mux for the root buffers, and two
+                   more (one in the register tree) for the clock gates, so
+                   that the mux drives three inputs only
+Root               Two clkbuf_16 for each quadrant of the core in the core
+                   tree, one in the register tree, each in the middle of its
+                   trunk drivers
+Clock gate         Each bank's gate (sdlclkp_4 inside gdc_clock_gate) and
+                   copies of it with the same enable and test enable, each
+                   driving at most four leaf buffers and standing among them
+Trunk              One clkbuf_16 on a ring 80 um around the mux for each
+                   cluster of ungated registers, driving its own wire out to
+                   the cluster
+Leaf               One level of buffers built by the kit's tree builder below
+                   each trunk and gate-cluster net
 =================  ===========================================================
 
 A cluster holds at most 200 clock pins within 400 um, found by halving the
 longer side of the sinks' bounding box. Each SRAM clock pin (clk0 and clk1,
-12 pins) has a trunk driver of its own and a trim buffer beside the pin,
-so that the skew schedule can move it without moving any flop. The wires
-from the ports, the head, root and trunk nets run on met3 and met4 with
-double width and double spacing, and the builder's root buffer at the top
-of each leaf net is taken out, since the trunk driver already stands
-there.
+12 pins) has a trunk driver of its own near the mux and a clkbuf_4 beside
+the pin, so that the skew schedule can move it without moving any flop.
+The port wires, head and root nets run on met3 and met4 with double width
+and double spacing. The long trunk wires keep the default rule, since 150
+of them leaving the mux at the double rule overflowed global routing
+there. The builder's root buffer at the top of each leaf net is taken
+out, since the trunk driver already stands there.
 
 After the builder, the clock script trims each branch to the skew plan on
-placement parasitics. It resizes the branch's driver and, where a branch
-stays early, puts delay cells in front of it at the centre. Each register
-tree branch is trimmed to the core tree's arrival from tclk, so that the two
-trees match in shift.
+placement parasitics. It puts delay cells in front of an early branch at
+its driver, takes out a delay cell that leaves the branch further off,
+and estimates the wires of every changed net again before it times the
+branch. Each register-tree branch is trimmed to the core tree's arrival
+from tclk, so that the two trees match in shift.
 
 Latency budget
 --------------
 
 The budget is taken at ss from the kit's ss Liberty, with the 5% late
-derate. The figures of run r06's tree are from its latency table at the
+derate. The figures of run r07's tree are from its latency table at the
 tree stage (placement parasitics, func mode, clk_core, ungated branches
 unless marked):
 
 =============================================  ============  ==============
-Segment                                        Budget        Run r06
+Segment                                        Budget        Run r07
 =============================================  ============  ==============
 Port, port buffer and wire to the mux          about 0.8     0.65
-Clock mux (mux2_4)                             about 0.42    0.46
-Head and root buffers                          \-            0.76
-Trunk driver and its wire                      about 0.7     0.49
-Clock gate (sdlclkp_4), gated branches         0.42 to 0.52  0.71
-Leaf levels                                    about 0.5     1.82
-Mean arrival of the unscheduled flops          2.7           4.30
+Clock mux (mux2_4)                             about 0.42    0.54
+Head and root buffers                          \-            0.82
+Trunk driver and its wire                      about 0.7     0.51
+Clock gate (sdlclkp_4), gated branches         0.42 to 0.52  0.51
+Leaf level                                     about 0.5     0.79
+Mean arrival of the unscheduled flops          2.7           3.31
 =============================================  ============  ==============
 
 The tree is designed for a mean arrival of the unscheduled flops of 2.7 ns
 at ss, with a spread of at most 0.45 ns within each tree. The latest
 unscheduled flop then arrives near 2.7 + 0.45 / 2 = 2.93 ns, and a late
 offset of up to 0.4 ns from the skew schedule still ends under the 3.5 ns
-insertion limit. The head and root levels that the mux's load called for,
-and the kit builder's root buffer and one or two levels below each trunk,
-cost more than planned. On the routed database the same tree's mean was
-3.22 ns at ss, its latest pin 3.95 ns and its spread 1.34 ns, because the
-placement estimate that the tree was trimmed on missed each branch by a
-different amount.
+insertion limit. The placement estimate is pessimistic for the long trunk
+wires: on the routed database of run r07 the mean was 2.23 ns at ss and
+the latest pin 2.87 ns. The spread there was 0.88 ns, because the estimate
+that the tree was trimmed on missed each branch by a different amount.
 
 In shift both trees run on tclk, so the skew limit covers both trees as one
 clock. Their mean arrivals from tclk must therefore match within 0.1 ns at
