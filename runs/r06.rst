@@ -281,3 +281,16 @@ What was not run or not checked
   again after global or detailed route.
 - The stitch and tree changes made after this run (chain heads beside
   scan_in, the shorter tree of run r07) are not in r06.
+
+Hand-off views
+==============
+
+``make views`` built the hand-off set from r06's final database, with the
+kit's rules extracting each corner (36 to 40 s a corner), and every view
+check passed: the GDS with both SRAM layouts merged, the LEF (219 signal
+pins on met1 to met4, 146 met5 strap ends for each supply), the netlist
+(every cell and SRAM on VDD and VSS), SPEF at three corners (80,805 nets
+each), Liberty models in func at ss, tt and ff and in shift at ss and ff,
+one written in a session of its own, both integration SDCs, and the
+routed skew schedule. ``make views-fault`` then saw each check fail on its
+bad view.
