@@ -173,6 +173,10 @@ Closed:
   near the north window; scan_out meets its budget. Flush and four-state
   checks pass on the final netlist and fail on their bad inputs.
 - Hold at every corner, port-register skew, IR drop and hold-buffer area.
+- Hand-off views: `make views` built the GDS, LEF abstract, Liberty models
+  (func at ss, tt, ff; shift at ss, ff), netlist, SPEF, integration SDCs
+  and routed skew schedule from r06's final database, and each view check
+  passed and failed on its bad view (`runs/r06.rst`, Hand-off views).
 - CI: `make test` with the four-state check passes from a fresh clone of
   2350ce1 with an empty HOME in 986 s (16 min 26 s) on 6 cores (`taskset`)
   while other runs used the rest of the machine.
