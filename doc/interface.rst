@@ -20,9 +20,9 @@ What you see               When
 trk_iq, trk_valid          Driven at edge n + 8 for the sample captured at
                            edge n, every cycle, with no stall. Four complex
                            samples a cycle.
-trk_valid                  1 when samples n, n-1, ..., n-5 (N_TAPS = 6) were
-                           all valid. Low for the first 5 samples after
-                           reset.
+trk_valid                  1 when samples n, n-1, ..., n-N_TAPS+1 were all
+                           valid (n-3 at N_TAPS = 4). Low for the first
+                           N_TAPS-1 samples after reset.
 trk_iq for invalid input   Invalid samples enter the delay line as zeros, so
                            the outputs stay defined and follow from zeros.
 pilot_out                  Chip bit for sample n, driven at edge n + 1.
@@ -55,6 +55,8 @@ Access                             Response
 =================================  ==========================================
 Register read or write             OKAY, zero wait
 Register write, HSIZE 0 or 1       OKAY, only the addressed byte lanes change
+Register read, HSIZE 0 or 1        OKAY, the whole word on ahb_hrdata
+Register access, HSIZE 3 or more   ERROR
 Write to ID, STATUS, counters,     OKAY, ignored
 PEAK
 Window access, HSIZE 2             OKAY after wait states (ahb_hreadyout
@@ -76,8 +78,14 @@ then both high. The register map and field timing are in the specification
 Values a read returns:
 
 * Configuration registers (CTRL, EPOCH_LEN, CODE, TEMP_BIN, MU) return the
-  master copy at once, including writes not yet applied. EPOCH_LEN returns
-  max(value, 64).
+  master copy at once, including writes not yet applied. A read issued right
+  after a write of the same register, with no cycle between them, returns
+  the written value.
+* EPOCH_LEN returns max(value, 64). A byte write is first merged with the
+  other byte, and the merged value is clamped.
+* Every write to a configuration register starts a handshake, even one that
+  changes no field. A STATUS read issued right after it already shows
+  CFG_BUSY = 1.
 * STATUS.CORE_READY, CFG_BUSY and WIN_TIMEOUT_PENDING are live.
 * STATUS.ENG_BUSY, EPOCH_COUNT, EVENT_COUNT, PASS_COUNT and PEAK k change
   only at an epoch event, within 6 hclk cycles after it, all together.
@@ -96,7 +104,8 @@ hresetn low                    Every register at its reset value,
 First hclk cycle after         Register accesses served normally.
 hresetn rises                  CORE_READY = 0, so window accesses answer
                                ERROR.
-2 to 3 clk_core edges later    Core out of reset. Samples are captured.
+Third or fourth clk_core edge  Core out of reset. Samples are captured.
+after hresetn rises
 2 to 3 hclk edges later        CORE_READY = 1. Window accesses are served.
 clk_core stopped during and    Core stays in reset, CORE_READY stays 0.
 after reset                    Window accesses answer ERROR at once.
@@ -117,7 +126,8 @@ Firmware write and engine update of one tap or Kalman word
 The engine holds a lane from its first table read to its last table write of
 that lane's steps. A window access to u_taps or u_kstate for that lane and
 the pass's update bin waits until the hold ends. Accesses to other bins are
-served at once. The two requests never interleave inside one word.
+served between the engine's own accesses to port 0, without waiting for the
+hold. The two requests never interleave inside one word.
 
 * Window write served before the engine takes the lane: the engine reads
   the firmware's value and the valid flag it set, and builds its update on
@@ -128,10 +138,13 @@ served at once. The two requests never interleave inside one word.
   working taps or NCO only through a later refresh of that bin.
 * The order between the two is free. The outcome is always one of these two
   serial orders.
-* Firmware writes one word at a time. A pass can fall between two words of
-  a multi-word update and then uses a mix of old and new words. To update a
-  bin as a whole, write it while ENABLE is 0, or while CTRL.ENG_HOLD is
-  applied and no pass runs (STATUS.ENG_BUSY = 0 after the next event).
+* Firmware writes one word at a time. A word that the engine reads outside
+  the hold (the refresh from the current bin c) is read either before or
+  after a window write to it, and the order is free. A pass can fall between
+  two words of a multi-word update and then uses a mix of old and new
+  words. To update a bin as a whole, write it while ENABLE is 0, or while
+  CTRL.ENG_HOLD is applied and no pass runs (STATUS.ENG_BUSY = 0 after the
+  next event).
 * The longest window wait on a lane hold in the engine unit bench is 368
   clk_core cycles (4.9 us at 75 MHz),
   inside the 512 hclk (10.24 us) window timeout, so the access waits and
@@ -146,6 +159,10 @@ live slot returns the word after some whole number of its frame updates:
 the value before or after the dump being written, depending on the cycle in
 which the read is served. Both are correct, so compare live-slot reads only
 against that pair. A closed slot is stable for the next 15 epochs.
+
+A window read and an engine read of the same bank that both wait for a free
+slot take turns, so each waits at most one free slot for the other. Either
+may go first, and neither changes the data that the other returns.
 
 Configuration writes during a handshake
 ---------------------------------------
@@ -171,6 +188,8 @@ Window access during core reset or with clk_core stopped
 * clk_core stops while CORE_READY = 1: the access waits 512 hclk cycles
   and ends with ERROR. The request stays outstanding (next case). It
   completes when clk_core runs again, or is dropped by hresetn.
+* An acknowledge that arrives in the last of the 512 cycles wins over the
+  timeout: the access ends with OKAY.
 * Register accesses and the interrupt are unaffected in both cases.
 
 A timed-out window access followed by another
@@ -184,6 +203,25 @@ A timed-out window access followed by another
   timed-out read has no effect.
 * After the acknowledge, WIN_TIMEOUT_PENDING = 0 and the next window access
   is served normally.
+
+Interrupt clear and a new epoch event
+-------------------------------------
+
+A write of 1 to IRQ.EPOCH and the setting of the flag by a new epoch event
+can fall in the same hclk cycle. The set wins, so IRQ.EPOCH stays 1 and the
+event is not lost. irq_epoch follows IRQ.EPOCH and CTRL.IRQ_EN one hclk
+cycle later. A read of IRQ returns the flag as it stands after that cycle's
+set and clear.
+
+Status reads across an epoch event
+----------------------------------
+
+The snapshot registers (STATUS.ENG_BUSY, EPOCH_COUNT, EVENT_COUNT,
+PASS_COUNT and PEAK k) are copied together, in the same hclk cycle that sets
+IRQ.EPOCH. Each read returns a value from one snapshot, but two reads can
+fall on either side of a copy. To read a consistent set, clear IRQ.EPOCH,
+read the registers, and then read IRQ. If IRQ.EPOCH is still 0, no copy fell
+between the reads.
 
 Epoch end while the engine is busy
 -----------------------------------
