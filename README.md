@@ -132,8 +132,9 @@ You need these tools, as installed on the project's machines:
 
 `.ci/run` installs Icarus Verilog when it is missing and the Python
 packages into a virtual environment, and calls `make test`. From a fresh
-clone of commit 69395f1 with an empty HOME, on 6 of the machine's cores
-(`taskset`) while a flow run used others, it passed in 729 s (12 min 9 s).
+clone of commit 8229775 with an empty HOME, on 8 of the machine's 15 cores
+(`taskset`) while another flow used others, it passed in 875 s (14 min
+35 s).
 
 `build/` holds every result. Each flow stage reruns only when the hash of
 its inputs changes.
@@ -177,9 +178,8 @@ Closed:
   (func at ss, tt, ff; shift at ss, ff), netlist, SPEF, integration SDCs
   and routed skew schedule from r06's final database, and each view check
   passed and failed on its bad view (`runs/r06.rst`, Hand-off views).
-- CI: `make test` with the four-state check passes from a fresh clone of
-  2350ce1 with an empty HOME in 986 s (16 min 26 s) on 6 cores (`taskset`)
-  while other runs used the rest of the machine.
+- CI: `make test` with the four-state check passes from a fresh clone with
+  an empty HOME (timed above).
 
 Open, and why:
 
