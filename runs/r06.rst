@@ -189,6 +189,22 @@ many of them at SRAM pins. The ECO stage now tears up every signal wire
 and routes the repaired netlist again. Run r06's final database was built
 from the routed database as the router left it, without the ECO.
 
+The new ECO stage (commit 2350ce1) was then tried on r06's routed database
+in a folder of its own, on 6 threads, after r06's sign-off had started.
+It made the same repair, tore up 80,805 nets, routed globally with no
+overflow and in detail to no violation, and after two antenna repairs
+found no antenna violation. Its own timing with the flow's constraints and
+the kit's extraction (``eco_trial.txt``)::
+
+  eco: after  slow  setup    0.318 ns  hold    0.305 ns  tns     0.000 ns
+  eco: after  fast  setup    4.659 ns  hold    0.119 ns  tns     0.000 ns
+  eco: after  slew violations 8, capacitance violations 1
+
+It took about 95 minutes beside the other runs. Its database was not taken
+to a final stage or a sign-off run, so the slew and capacitance pins that
+remain, and the scan_in setup that the flow's constraints do not show,
+are unchecked there.
+
 Final database
 ==============
 
