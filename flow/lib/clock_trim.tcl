@@ -129,6 +129,10 @@ proc clock_xy {iterm} {
 proc clock_leaf_pins {inst} {
   set pins {}
   set queue [list [[clock_output $inst] getNet]]
+  set copy [clock_copy $inst]
+  if {$copy ne "NULL"} {
+    lappend queue [[clock_output $copy] getNet]
+  }
   while {[llength $queue]} {
     set net [lindex $queue 0]
     set queue [lrange $queue 1 end]
@@ -242,9 +246,19 @@ proc clock_estimate_nets {inst} {
   }
 }
 
+# A driver split in two (clock_split_drivers) keeps its copy in step
+proc clock_copy {inst} {
+  return [[ord::get_db_block] findInst [$inst getName]_split]
+}
+
 proc clock_swap {inst master} {
   $inst swapMaster [clock_master $master]
   clock_estimate_nets $inst
+  set copy [clock_copy $inst]
+  if {$copy ne "NULL"} {
+    $copy swapMaster [clock_master $master]
+    clock_estimate_nets $copy
+  }
 }
 
 # Put a delay cell in front of a branch's first trim cell
@@ -263,6 +277,11 @@ proc clock_insert_delay {inst} {
   [$cell findITerm A] connect $net
   [$cell findITerm X] connect $delay_net
   $input connect $delay_net
+  set copy [clock_copy $inst]
+  if {$copy ne "NULL"} {
+    [$copy findITerm A] disconnect
+    [$copy findITerm A] connect $delay_net
+  }
   $cell setLocation {*}$location
   $cell setPlacementStatus PLACED
   clock_estimate_nets $cell
@@ -585,4 +604,145 @@ proc clock_retrim {} {
   set reference [expr {$total / $count}]
   clock_trim $reference
   return [clock_trim $reference]
+}
+
+# Largest estimated slew at the input pins of a net's loads, in ns
+proc clock_load_slew {net} {
+  set worst 0.0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set slew [get_property [get_pins [clock_pin_name $iterm]] slew_max]
+    if {[string is double -strict $slew] && $slew > $worst} {
+      set worst $slew
+    }
+  }
+  return $worst
+}
+
+# Mean location of a net's loads
+proc clock_load_center {net} {
+  set sx 0.0
+  set sy 0.0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    lassign [clock_xy $iterm] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+    incr count
+  }
+  return [list [expr {round($sx / $count)}] [expr {round($sy / $count)}] $count]
+}
+
+# Split a branch driver's loads between the driver and a copy of it where
+# the driver, left at the trunk ring or the gate, drives them all over a
+# long wire. Run r07 had 0.90 ns of slew at ss at the 16 leaf buffers of
+# one such branch (limit 0.75), where placement parasitics gave 0.66 ns.
+# The copy, named after the driver with _split, stands beside it on the
+# same input net and takes the half of the loads on one side of their
+# median, so that each drives a shorter, lighter net and the branch gets
+# no extra level. The trim treats the pair as one cell. The caller has
+# estimated the parasitics; limit is in ns.
+proc clock_split_drivers {limit} {
+  set block [ord::get_db_block]
+  set added 0
+  foreach branch [clock_branches_load] {
+    set driver [$block findInst [lindex $branch 4]]
+    set net [[clock_output $driver] getNet]
+    set slew [clock_load_slew $net]
+    if {$slew <= $limit || [$block findInst [$driver getName]_split] ne "NULL"} {
+      continue
+    }
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        lassign [clock_xy $iterm] x y
+        lappend loads [list $iterm $x $y]
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {[llength $loads] < 4} {
+      continue
+    }
+    # Split across the longer side of the loads' box
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set index [expr {$width >= $height ? 1 : 2}]
+    set loads [lsort -integer -index $index $loads]
+    set moved [lrange $loads [expr {[llength $loads] / 2}] end]
+    set name [$driver getName]_split
+    set input [[$driver findITerm A] getNet]
+    set below [clock_net $name]
+    lassign [$driver getLocation] x y
+    set copy [clock_buffer [[$driver getMaster] getName] $name $input $below $x $y]
+    foreach load $moved {
+      set iterm [lindex $load 0]
+      $iterm disconnect
+      $iterm connect $below
+    }
+    incr added
+    puts [format "clock_trim: %s drives %d loads at %.3f ns of slew; %s takes %d of them" \
+      [$driver getName] [llength $loads] $slew $name [llength $moved]]
+  }
+  puts "clock_trim: $added branch drivers split in two"
+  return $added
+}
+
+# Move each leaf buffer of the builder whose clock pins see more slew than
+# the limit to the centre of those pins. The builder places a leaf buffer
+# at its tree's branch point, which for a few scattered registers can lie
+# 400 um from some of them: run r07 had 200 ps of clock-pin slew at tt
+# (limit 150 ps) on such a net. The caller has estimated the parasitics.
+proc clock_center_leaves {limit} {
+  set block [ord::get_db_block]
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || ![string match sky130_fd_sc_hd__clkbuf_* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [clock_output $inst]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} {
+      continue
+    }
+    set net [$output getNet]
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && ![string match clkload* [[$iterm getInst] getName]]
+          && [regexp {^sky130_fd_sc_hd__(clkbuf|buf|clkdlybuf4s)} [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+        break
+      }
+    }
+    if {!$leaf} {
+      continue
+    }
+    set slew [clock_load_slew $net]
+    if {$slew <= $limit} {
+      continue
+    }
+    lassign [clock_load_center $net] x y count
+    lassign [$inst getLocation] x0 y0
+    if {abs($x - $x0) + abs($y - $y0) < 20000} {
+      continue
+    }
+    clock_place $inst $x $y
+    # The builder's dummy loads on the net go with the buffer
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal] && [string match clkload* [[$iterm getInst] getName]]} {
+        clock_place [$iterm getInst] $x $y
+      }
+    }
+    incr moved
+    puts [format "clock_trim: leaf buffer %s, %d clock pins at %.3f ns of slew, moved %.0f um to their centre" \
+      [$inst getName] $count $slew [expr {(abs($x - $x0) + abs($y - $y0)) / 1000.0}]]
+  }
+  puts "clock_trim: $moved leaf buffers moved to the centre of their clock pins"
+  return $moved
 }
