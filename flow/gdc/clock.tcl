@@ -11,10 +11,11 @@ estimate_parasitics -placement
 # Electrical repair of the tree on placement parasitics, ahead of the trim
 # Limits at ss: 0.75 ns of slew at any pin and 150 ps at the clock pins at
 # tt, which is about 0.24 ns at ss. Run r07's routed slews were up to 1.36
-# times the placement estimate on the long branch nets, hence 0.5 ns, and
-# its clock pins about 1.1 times, hence 0.2 ns.
+# times the placement estimate on the long branch nets, hence 0.5 ns. Its
+# one clock-pin miss was on a leaf net 400 um long, 1.43 times its
+# estimate of 0.22 ns; every shorter leaf net passed, hence 0.18 ns.
 clock_split_drivers 0.5
-clock_center_leaves 0.2
+clock_center_leaves 0.18
 estimate_parasitics -placement
 set reference [clock_trim]
 clock_trim $reference
