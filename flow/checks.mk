@@ -2,8 +2,11 @@
 
 CHECKS_DIR = $(GDC_BUILD)/reports/checks
 CHECKS_ODB ?= $(RESULTS)/6_final.odb
-# Parasitics come from the SPEF beside the database when it exists, else from placement
-CHECKS_SPEF ?= $(or $(wildcard $(basename $(CHECKS_ODB)).spef),none)
+# Parasitics come from sign-off's extraction of each corner when it exists,
+# else from the flow's SPEF beside the database (one corner), else from
+# placement. '{corner}' stands for the corner's full name.
+SIGNOFF_SPEF_DIR = $(GDC_ROOT)/build/signoff/gdc/parasitics
+CHECKS_SPEF ?= $(if $(wildcard $(SIGNOFF_SPEF_DIR)/ss_100C_1v60.spef),$(SIGNOFF_SPEF_DIR)/{corner}.spef,$(or $(wildcard $(basename $(CHECKS_ODB)).spef),none))
 SCAN_CHAINS_MEASURED ?= $(GDC_BUILD)/reports/scan_chains_measured.txt
 SKEW_SCHEDULE = $(GDC_ROOT)/constraints/skew_schedule.csv
 CHECK_NAMES = utilization clock_tree skew_schedule hold_buffers scan_balance

@@ -68,6 +68,18 @@ def run_sessions(name, jobs, threads=4):
     return failed
 
 
+def corner_name(corner):
+    """Full name of a corner, as in its Liberty file: ss_100C_1v60"""
+    if corner not in CORNER_LIBS:
+        raise CheckError(f"unknown corner '{corner}'")
+    return CORNER_LIBS[corner][len("sky130_fd_sc_hd__"):-len(".lib")]
+
+
+def corner_spef(spef, corner):
+    """The SPEF of one corner: '{corner}' in the name stands for the corner's full name"""
+    return spef.replace("{corner}", corner_name(corner)) if spef else spef
+
+
 def default_spef(odb):
     """The SPEF written beside a database, if there is one"""
     spef = Path(odb).with_suffix(".spef")
@@ -78,8 +90,6 @@ def dump_arrivals(name, odb, spef, modes, corners, out_dir, pdk_root, views):
     """Dump clock arrivals, one OpenROAD session per mode and corner."""
     if not Path(odb).is_file():
         raise CheckError(f"no database {odb}")
-    if spef and not Path(spef).is_file():
-        raise CheckError(f"no SPEF {spef}")
     lib_dir = Path(pdk_root) / "sky130A/libs.ref/sky130_fd_sc_hd/lib"
     sram_libs = [Path(views) / f"{macro}_TT_1p8V_25C.lib" for macro in SRAM_MACROS]
     for library in sram_libs + [lib_dir / CORNER_LIBS[corner] for corner in corners]:
@@ -91,13 +101,19 @@ def dump_arrivals(name, odb, spef, modes, corners, out_dir, pdk_root, views):
     # A dump newer than every input and naming the same database and
     # parasitics is kept, so that two checks on one database share dumps.
     inputs = [Path(odb), ROOT / "scripts/clock_arrivals.tcl"] + [ROOT / MODE_SDC[mode] for mode in modes]
-    if spef:
-        inputs.append(Path(spef))
+    for corner in corners:
+        if spef and not Path(corner_spef(spef, corner)).is_file():
+            raise CheckError(f"no SPEF {corner_spef(spef, corner)}")
+        if spef:
+            # A SPEF older than the database was extracted from another layout
+            if Path(corner_spef(spef, corner)).stat().st_mtime < Path(odb).stat().st_mtime:
+                raise CheckError(f"SPEF {corner_spef(spef, corner)} is older than the database {odb}")
+            inputs.append(Path(corner_spef(spef, corner)))
     newest = max(path.stat().st_mtime for path in inputs)
-    parasitics = f"spef {spef}" if spef else "placement"
     jobs = []
     for mode in modes:
         for corner in corners:
+            parasitics = f"spef {corner_spef(spef, corner)}" if spef else "placement"
             out = out_dir / f"arrivals_{mode}_{corner}.txt"
             if out.exists():
                 try:
@@ -113,7 +129,7 @@ def dump_arrivals(name, odb, spef, modes, corners, out_dir, pdk_root, views):
             libs = [lib_dir / CORNER_LIBS[corner]] + sram_libs
             env = {
                 "ARRIVALS_ODB": str(odb),
-                "ARRIVALS_SPEF": spef,
+                "ARRIVALS_SPEF": corner_spef(spef, corner),
                 "ARRIVALS_SDC": str(ROOT / MODE_SDC[mode]),
                 "ARRIVALS_MODE": mode,
                 "ARRIVALS_CORNER": corner,
@@ -192,7 +208,9 @@ def load_arrivals(name, arrivals_dir, modes, corners, odb=None):
             if odb is not None and dump["database"] != str(odb):
                 raise CheckError(f"{path} was dumped from {dump['database']}, not {odb}")
             dumps[mode, corner] = dump
-    sources = sorted({(dump["database"], dump["parasitics"]) for dump in dumps.values()})
+    # A SPEF for each corner counts as one source, named with '{corner}'
+    sources = sorted({(dump["database"], dump["parasitics"].replace(corner_name(dump["corner"]), "{corner}"))
+                      for dump in dumps.values()})
     if len(sources) != 1:
         raise CheckError(f"dumps come from different databases or parasitics: {sources}")
     database, parasitics = sources[0]

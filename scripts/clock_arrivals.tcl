@@ -27,6 +27,65 @@ if {$spef ne ""} {
   puts "clock_arrivals: reading $spef"
   read_spef $spef
   set parasitics "spef $spef"
+  # Every driver with a load must be annotated: a SPEF written before
+  # nets were renamed leaves those nets without wires, and their
+  # arrivals come out early without an error (run r07's checks lost 268
+  # clock nets so). Unconnected outputs have no wires and are left out.
+  set report [sta::with_output_to_variable text {report_parasitic_annotation -report_unannotated}]
+  set missing 0
+  set examples {}
+  set listed 0
+  foreach line [split $text \n] {
+    if {[regexp {^Found (\d+) unannotated drivers} $line -> total]} {
+      set listed 1
+      continue
+    }
+    if {!$listed || ![regexp {^ (\S.*)$} $line -> name]} {
+      continue
+    }
+    # Looked up in the database: a pattern search per pin takes minutes
+    set block [ord::get_db_block]
+    set slash [string last / $name]
+    set inst [expr {$slash > 0 ? [$block findInst [string range $name 0 [expr {$slash - 1}]]] : "NULL"}]
+    if {$inst ne "NULL"} {
+      set iterm [$inst findITerm [string range $name [expr {$slash + 1}] end]]
+      set net [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    } elseif {[set bterm [$block findBTerm $name]] ne "NULL"} {
+      set net [$bterm getNet]
+    } else {
+      puts "clock_arrivals: unannotated driver $name is not a pin or port"
+      exit 1
+    }
+    if {$net eq "NULL"} {
+      continue
+    }
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        incr loads
+      }
+    }
+    if {$loads > 0} {
+      incr missing
+      if {[llength $examples] < 3} {
+        lappend examples [$net getName]
+      }
+    }
+  }
+  if {!$listed} {
+    puts "clock_arrivals: no annotation report from report_parasitic_annotation"
+    exit 1
+  }
+  if {$missing} {
+    puts "clock_arrivals: $missing nets with loads have no parasitics in $spef, for example [join $examples {, }]"
+    exit 1
+  }
+  puts "clock_arrivals: every net with a load is annotated"
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   estimate_parasitics -placement

@@ -24,6 +24,7 @@ detailed_placement
 
 # Trim once more on the legalised delay cells
 clock_trim $reference
+clock_drop_idle_gates
 detailed_placement
 estimate_parasitics -placement
 

@@ -679,6 +679,13 @@ proc clock_split_drivers {limit} {
     set moved [lrange $loads [expr {[llength $loads] / 2}] end]
     set name [$driver getName]_split
     set input [[$driver findITerm A] getNet]
+    # A gate feeds its copies through a copy of its own: a gate with
+    # four leaf buffers and three copies took 0.13 ns more at ss, which
+    # made its branches the latest of the tree.
+    set source [[$input getFirstOutput] getInst]
+    if {[string match *sdlclkp* [[$source getMaster] getName]]} {
+      set input [clock_gate_copy $source]
+    }
     set below [clock_net $name]
     lassign [$driver getLocation] x y
     set copy [clock_buffer [[$driver getMaster] getName] $name $input $below $x $y]
@@ -693,6 +700,24 @@ proc clock_split_drivers {limit} {
   }
   puts "clock_trim: $added branch drivers split in two"
   return $added
+}
+
+# The copy of a clock gate that feeds the split copies of its leaf
+# buffers, made once per gate; returns its output net
+proc clock_gate_copy {gate} {
+  set block [ord::get_db_block]
+  set name [$gate getName]_split
+  set copy [$block findInst $name]
+  if {$copy eq "NULL"} {
+    set copy [odb::dbInst_create $block [$gate getMaster] $name]
+    foreach pin {CLK GATE SCE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    [$copy findITerm GCLK] connect [clock_net $name]
+    clock_place $copy {*}[$gate getLocation]
+    puts "clock_trim: gate [$gate getName] gets the copy $name for its split leaf buffers"
+  }
+  return [[$copy findITerm GCLK] getNet]
 }
 
 # Move each leaf buffer of the builder whose clock pins see more slew than
@@ -745,4 +770,29 @@ proc clock_center_leaves {limit} {
   }
   puts "clock_trim: $moved leaf buffers moved to the centre of their clock pins"
   return $moved
+}
+
+# Take out gate copies that the trim left without loads: a delay cell put
+# in front of a split leaf buffer takes its copy along.
+proc clock_drop_idle_gates {} {
+  set block [ord::get_db_block]
+  set dropped 0
+  foreach inst [$block getInsts] {
+    if {![string match *_split [$inst getName]] || ![string match *sdlclkp* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads == 0} {
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+      incr dropped
+    }
+  }
+  puts "clock_trim: $dropped gate copies without loads taken out"
 }
