@@ -117,3 +117,36 @@ What was not run or not checked
   that the placement estimate put on time.
 - The chain heads beside scan_in (commit 15f3ffc) came after r07's
   placement, so the scan_in misses remain.
+
+Correction: the own clock checks read a SPEF that missed 268 clock nets
+=======================================================================
+
+The clock figures above came from the flow's SPEF, which the final stage
+wrote before the 268 clock nets that carried their driver's name were
+renamed. Read against the renamed database, those nets had no parasitics
+and their arrivals came out early; OpenSTA only warned (STA-1650). The
+arrival dump now fails when any net with a load has no parasitics
+(``scripts/clock_arrivals.tcl``), and on r07's flow SPEF it failed so::
+
+  clock_arrivals: 268 nets with loads have no parasitics in build/gdc/results/6_final.spef, for example clock_core_gate_0_net, clock_core_gate_1_net, clock_core_gate_2_net
+
+The checks now read sign-off's extraction of each corner when it exists.
+Run again on r07's final database with sign-off's SPEFs
+(``checks/clock_tree_signoff_parasitics.txt`` and
+``checks/skew_schedule_signoff_parasitics.txt``):
+
+=====================  ==========================================  ======
+Check                  r07, sign-off parasitics                    State
+=====================  ==========================================  ======
+Insertion delay        3.540 ns func and 3.625 ns shift at ss,     miss
+                       at u_engine/stat_peak3[2]; tt and ff pass
+Skew, unscheduled      0.550 ns ss, 0.302 ns tt, 0.181 ns ff       pass
+Skew schedule          every entry within 0.2 ns of its column     pass
+=====================  ==========================================  ======
+
+So r07's tree met skew and its schedule, and missed the insertion limit
+at ss by 0.04 ns in func and 0.13 ns in shift. The placement estimate
+that the trim uses matched sign-off well after the mux: the branch means
+differed from sign-off's by -0.002 ns on average with a deviation of
+0.041 ns. The routed trim that the list above asks for is not needed for
+skew.
