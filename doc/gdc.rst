@@ -843,6 +843,21 @@ of them leaving the mux at the double rule overflowed global routing
 there. The builder's root buffer at the top of each leaf net is taken
 out, since the trunk driver already stands there.
 
+Two electrical repairs follow on placement parasitics, before the trim:
+
+- A branch driver whose leaf buffers see more than 0.5 ns of slew at ss
+  gets a copy beside it, on the same input net, which takes the half of
+  its leaf buffers on one side of their median. The branch keeps its
+  depth, and each driver has a shorter and lighter net. A clock gate
+  feeds the copies of its leaf buffers through a copy of its own, so that
+  its load stays at four. The limit is 0.75 ns; routed slews came out up
+  to 1.36 times the placement estimate on these long nets in run r07.
+- A builder leaf buffer whose clock pins see more than 0.18 ns of slew at
+  ss moves to the centre of its clock pins. The builder places a leaf
+  buffer at its tree's branch point, which for a few scattered registers
+  can lie 400 um from some of them; the clock-pin limit is 150 ps at tt,
+  about 0.24 ns at ss.
+
 After the builder, the clock script trims each branch to the skew plan on
 placement parasitics. It puts delay cells in front of an early branch at
 its driver, takes out a delay cell that leaves the branch further off,
@@ -874,10 +889,12 @@ The tree is designed for a mean arrival of the unscheduled flops of 2.7 ns
 at ss, with a spread of at most 0.45 ns within each tree. The latest
 unscheduled flop then arrives near 2.7 + 0.45 / 2 = 2.93 ns, and a late
 offset of up to 0.4 ns from the skew schedule still ends under the 3.5 ns
-insertion limit. The placement estimate is pessimistic for the long trunk
-wires: on the routed database of run r07 the mean was 2.23 ns at ss and
-the latest pin 2.87 ns. The spread there was 0.88 ns, because the estimate
-that the tree was trimmed on missed each branch by a different amount.
+insertion limit. On run r07's routed database, with sign-off's extraction
+at ss, the mean was 3.21 ns, the latest pin 3.54 ns and the spread 0.55
+ns: the placement estimate put each branch within 0.04 ns (one standard
+deviation) of its routed arrival after the mux, and the port wire and mux
+about 0.13 ns late. The tree is therefore trimmed on placement parasitics
+only.
 
 In shift both trees run on tclk, so the skew limit covers both trees as one
 clock. Their mean arrivals from tclk must therefore match within 0.1 ns at
