@@ -140,6 +140,7 @@ $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.hash | $(RESULTS)/5_route.odb
 	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd GDC_ROOT=$(GDC_ROOT) GDC_REPORTS=$(GDC_BUILD)/reports \
 	GDC_SDC_FILE=$(GDC_ROOT)/constraints/gdc_flow.sdc HOLD_SLACK_MARGIN=0.15 \
 	FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
+	DONT_USE_CELLS="$$($(ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')" \
 	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(GDC_ROOT)/flow/gdc/eco.tcl \
 	  > $(GDC_BUILD)/logs/5_4_eco.log 2>&1 || { tail -20 $(GDC_BUILD)/logs/5_4_eco.log; exit 1; }
 	cp $@ $(RESULTS)/5_route.odb

@@ -11,6 +11,17 @@ foreach corner {slow fast} {
     read_liberty -corner $corner $library
   }
 }
+# The platform's cells that the flow never uses. Without them, run r08's
+# first ECO sized four buffers up to probec_p_8, a probe cell with shapes
+# on every layer, and detailed routing then stopped in its guide
+# processing (an assertion in GuideProcessor::genGuides).
+if {![info exists ::env(DONT_USE_CELLS)] || [llength $::env(DONT_USE_CELLS)] == 0} {
+  puts "eco: DONT_USE_CELLS is not set"
+  exit 1
+}
+set_dont_use $::env(DONT_USE_CELLS)
+puts "eco: [llength $::env(DONT_USE_CELLS)] cells not to be used"
+
 set ::clock_tree_built 1
 read_sdc $::env(GDC_SDC_FILE)
 # The lockup latch only passes scan data from the register tree to the
