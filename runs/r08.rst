@@ -1,0 +1,102 @@
+=====================================================
+Run r08: chains from scan_in, split branch drivers, ECO
+=====================================================
+
+Run r08 is the first full run since r06 with a new placement. It takes
+the frozen RTL through every stage in a checkout of its own, on 8
+threads, stage by stage: ``make place`` at commit 898f947 (the chain
+heads beside scan_in of 15f3ffc), ``make cts`` and ``make route`` at
+f3169a3 (the split branch drivers and gate copies), and ``make signoff``
+at the commit named under Sign-off, whose ECO stage keeps the platform's
+unused cells out of repair. Each later commit changed no input of an
+earlier stage, as the stage hashes show: a stage reruns when the hash of
+its inputs changes.
+
+Placement
+=========
+
+Synthesis and floorplan are as in r06. The scan stitch now starts each
+chain beside its scan_in pin (``scan_chains.txt``): chain heads 338 to
+351 um from their pins, tails 180 to 235 um from the north window, 1,146
+to 1,147 flops per chain.
+
+Clock trees
+===========
+
+Run r07's routed tree, read again with sign-off's parasitics (its record,
+Correction), met skew and its schedule but missed the insertion limit at
+ss, and sign-off found 0.90 ns of slew at the leaf buffers of one branch
+and 200 ps of clock-pin slew at tt on one leaf net. Its placement-estimate
+slews, set beside sign-off's, gave the cause: a branch driver left at the
+trunk ring or the gate drives its 16 leaf buffers over 1,000 to 1,300 um,
+and three gated branches routed at 1.15 to 1.36 times their estimate. The
+clock-pin miss was a builder leaf buffer 400 um from 10 of its flops.
+
+The tree script now splits each branch driver whose leaf buffers see more
+than 0.5 ns at ss in two (35 drivers) and moves each builder leaf buffer
+whose clock pins see more than 0.18 ns to their centre (4 buffers). A
+first tree stage put the copies of gated drivers on their gate's net:
+the gate then drove seven buffers, its slew rose from 0.24 to 0.38 ns,
+and the engine's four gated branches came out 0.2 ns late, the latest of
+the tree. That tree was taken back before routing, and each gate now
+feeds its split copies through a copy of its own (5 gates). Latency
+table at ss, func, placement parasitics (``cts_latency.txt``):
+
+=============================================  ==========  ==========
+Segment (means, ns)                            Ungated     Gated
+=============================================  ==========  ==========
+Port, port buffer and wire to the mux          0.646       0.646
+Mux (mux2_4)                                   0.539       0.539
+Head buffer                                    0.431       0.406
+Root buffer                                    0.379       \-
+Clock gate (sdlclkp_4)                         \-          0.535
+Trunk driver and its wire                      0.417       \-
+Leaf buffers, wires and the builder's level    0.782       1.109
+Arrival at the clock pins                      3.222       3.235
+=============================================  ==========  ==========
+
+Over the 8,832 clk_core registers: mean 3.228 ns, latest 3.387 ns (r07:
+3.311 and 3.523 ns); in shift over the 9,185 tclk registers mean 3.270 ns
+and latest 3.432 ns (r07: 3.354 and 3.568 ns). r07's latest pin was
+0.017 ns (func) and 0.057 ns (shift) later routed than at this stage,
+which puts r08's near 3.40 and 3.49 ns against the 3.5 ns limit. Setup
+after the tree's repair: +0.032 ns at ss (a clock gate's enable), hold
++0.102 ns at ff.
+
+Global and detailed route
+=========================
+
+Global route had no overflow (met1 39%, met2 31%, met3 21%, met4 9%
+used). Repair found 2,554 slew and 12 capacitance violations and inserted
+533 buffers; antenna repair inserted 1,981 diodes in three rounds. Detailed
+route reached no violation after 26 iterations, with one antenna net left
+after its repairs::
+
+  [INFO DRT-0199]   Number of violations = 45601.
+  ...
+  [INFO DRT-0199]   Number of violations = 0.
+  [INFO ANT-0002] Found 1 net violations.
+
+ECO
+===
+
+The ECO stage extracts both corners with the kit's rules, repairs, and
+routes every signal net again. On r08's routed database, before repair::
+
+  eco: before slow  setup   -0.394 ns  hold    0.486 ns  tns    -4.708 ns
+  eco: before fast  setup    4.856 ns  hold    0.082 ns  tns     0.000 ns
+  eco: before slew violations 2, capacitance violations 3
+
+The first ECO stopped in detailed routing, in its guide processing::
+
+  drt::io::GuideProcessor::genGuides(drt::frNet*, std::vector<drt::frRect, ...>)
+  Assertion '__n < this->size()' failed.
+
+Diagnosis, each on the ECO's database before routing: the crash came
+back in a fresh session; tearing up and routing r08's routed database
+without the repair passed, with or without an extraction first; taking
+out the 269 inserted buffers did not help; undoing the 10 resized cells
+did. Four of them had been sized up to sky130_fd_sc_hd__probec_p_8, a
+probe cell with shapes on every layer, which the platform keeps out of
+every flow step but which the ECO's own session did not. The ECO now
+reads the platform's list of unused cells and stops if it is missing.
