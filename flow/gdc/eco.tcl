@@ -168,8 +168,16 @@ puts "eco: $torn nets torn up, [dict size $touched] of them with changed pins"
 set_routing_layers -signal met1-met4
 source $::env(GDC_ROOT)/flow/gdc/global_route_pre.tcl
 global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion.rpt -verbose
+# Antennas are repaired on the global route first, as in the flow's
+# global route stage. Repaired only after detailed routing, r08's first
+# ECO met 447 antenna nets there, and the second round of repair moved
+# every cell and stopped on congestion (GRT-0232).
+repair_antennas -iterations 5 -ratio_margin 30
+check_placement
 detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
-for {set round 0} {$round < 2 && [repair_antennas -ratio_margin 30 -iterations 5]} {incr round} {
+# The router reports one round of repair only on a detailed route
+# (GRT-0121), so each round is one iteration.
+for {set round 0} {$round < 2 && [repair_antennas -ratio_margin 30 -iterations 1]} {incr round} {
   detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
 }
 check_antennas -report_file $report_dir/antennas.rpt
