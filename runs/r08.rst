@@ -100,3 +100,18 @@ did. Four of them had been sized up to sky130_fd_sc_hd__probec_p_8, a
 probe cell with shapes on every layer, which the platform keeps out of
 every flow step but which the ECO's own session did not. The ECO now
 reads the platform's list of unused cells and stops if it is missing.
+
+The second ECO, with the probe cells kept out, repaired 5 instances, 20
+nets with 5 buffers, 6 setup endpoints by sizing up, and 264 hold
+endpoints (hold margin 0.15 ns), and detailed routing reached no violation.
+Its antenna repair after routing then found 447 nets, since the ECO had
+no antenna repair on its global route, and its second round moved every
+cell and stopped::
+
+  [INFO GRT-0012] Found 447 antenna violations.
+  ...
+  [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The ECO now repairs antennas on its global route before detailed routing,
+as the flow's global route stage does, and after routing one iteration a
+round (the router warns, GRT-0121, that more do not apply there).
