@@ -115,3 +115,25 @@ cell and stopped::
 The ECO now repairs antennas on its global route before detailed routing,
 as the flow's global route stage does, and after routing one iteration a
 round (the router warns, GRT-0121, that more do not apply there).
+
+The third ECO ran through. Its summary, on the kit's extraction
+(``eco_summary.txt``, ``eco_after_electrical.txt``)::
+
+  before slow  setup   -0.394 ns  hold    0.486 ns  tns    -4.708 ns
+  before fast  setup    4.856 ns  hold    0.082 ns  tns     0.000 ns
+  before slew violations 2, capacitance violations 3
+  after  slow  setup    0.015 ns  hold    0.461 ns  tns     0.000 ns
+  after  fast  setup    4.860 ns  hold    0.127 ns  tns     0.000 ns
+  after  slew violations 27, capacitance violations 2
+
+Setup and hold were repaired, detailed routing reached no violation and
+no antenna net was left. But slew got worse: repair_design put in five
+clkbuf_1 (``wire*`` and ``load_slew*``), sized on nets that had no
+parasitics yet (EST-0027, no wire-load model), and each now drives its
+net at 1.04 to 1.06 ns at ss. The two SRAM dout pins were repaired on the
+old routes, and the new route made their nets longer again; nothing
+repairs after the ECO's route.
+
+Final database (the flow's report with platform extraction,
+``final_slack_func.txt``): 83,678 cells, setup at ss clk_core +0.321 ns,
+hold at ff +0.102 ns; shift setup +16.32 ns, hold +0.102 ns.
