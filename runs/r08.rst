@@ -137,3 +137,64 @@ repairs after the ECO's route.
 Final database (the flow's report with platform extraction,
 ``final_slack_func.txt``): 83,678 cells, setup at ss clk_core +0.321 ns,
 hold at ff +0.102 ns; shift setup +16.32 ns, hold +0.102 ns.
+
+Sign-off
+========
+
+``make signoff NUM_CORES=8 VIEWS_RUN=r08`` at commit ba0fa11, in the run's
+checkout. Its ``signoff run`` took 30 minutes (``signoff_run.txt``):
+SIGNOFF FAIL, 23 checks passed.
+
+- Pass: setup and hold in both modes at ss, tt and ff (setup +0.015 ns,
+  hold +0.127 ns), clocks (clock-pin slew 139.97 ps at tt against 150 ps;
+  port-register skew 0.19 ns func at ss), antennas, LVS, IR drop (0.387%,
+  6.97 mV), power (172.1 mW, SRAMs at 10 mW each, an estimate), bench,
+  coverage (98.2% lines, 97.6% branches), mutants, equivalence, crossings,
+  gate-level simulation, goals.
+- Failed only on their stale pending rows: slack, clocks and antenna, whose
+  r07 misses r08 closed. ``signoff/pending`` now lists r08's misses only.
+- Electrical: 27 slew pins at ss (1.06 ns worst) and 2 SRAM dout pins at
+  31.93 and 29.45 fF, both from the ECO (above).
+- Routing and DRC: 1,340 met3 minimum-area shapes and a few met1 width and
+  spacing errors, which the ECO's detailed route did not report and r07's
+  route did not have. Their cause is not found yet: the ECO routes in a
+  session of its own with ``detailed_route`` defaults, where the flow's
+  route stage passes the platform's settings.
+- Record: the figures moved from r05's recorded ones.
+
+Own checks
+==========
+
+On the final database with sign-off's extraction of each corner
+(``checks/``):
+
+=====================  ==========================================  ======
+Check                  r08                                         State
+=====================  ==========================================  ======
+Utilization            48.00%                                      pass
+Insertion delay        clk_core 3.439 ns func, tclk 3.457 ns       miss
+                       shift at ss; hclk 3.536 ns func at ss;
+                       tt and ff under 1.93 ns
+Skew, unscheduled      0.481 ns ss, 0.305 ns tt, 0.208 ns ff       pass
+Skew schedule          2 entries off at ss (-0.204, -0.215 ns)     miss
+Hold buffers           0.32% of standard-cell area                 pass
+Scan balance           1,146 to 1,147 flops                        pass
+=====================  ==========================================  ======
+
+The scan flush passed on the final netlist and failed on a broken chain;
+the four-state check passed on both netlists and failed on its bad
+input; ``make views`` built every hand-off view from r08's final database
+and each view check failed on its bad view. The checks' faults passed.
+
+The hclk miss is the register tree in func: its branches are trimmed to
+the core tree's arrival from tclk, so that the trees match in shift
+(tclk's mean 3.247 ns covers both), and from hclk in func they arrive
+0.16 ns later than clk_core's.
+
+What was not run or not checked
+===============================
+
+- No second ECO round: slew and capacitance after the ECO's route are
+  left, as above.
+- The routing and DRC shapes were not traced to their cause.
+- ``signoff run --record``, since the run has misses.
