@@ -13,7 +13,9 @@ on the scan_in port budgets (20 endpoints), its final database was built
 without the ECO stage, and its stages ran from the commits named in its
 record, the last being 76e43d9. r07 is r06's placement with the tree of
 commit d30fa9b; its figures are sign-off's too, on the same scan_in
-budgets (28 endpoints).
+budgets (28 endpoints). r08 ran from a new placement through the ECO
+stage; its figures are sign-off's, and its DRC count is sign-off's deck
+(1,340 met3 minimum-area shapes and 10 met1 errors after the ECO's route).
 
 Area is the standard-cell area at the stage reached, without macros, tap,
 fill or decap cells: r02 and r03 from the floorplan check of the placed
@@ -31,4 +33,5 @@ r04    929ee8f      tree (x)   4         +0.156     0.000       -0.034    \-    
 r05    da18b1a      GDS        4         -0.683     -0.683      +0.020    75     1,262          79,497      918,435
 r06    76e43d9      GDS        4         -1.183     -4.031      +0.062    0      0              83,396      964,850
 r07    3d225ae      GDS        4         -0.983     -7.407      +0.089    0      0              82,980      956,708
+r08    ba0fa11      GDS        4         +0.015     0.000       +0.127    0      1,350          83,678      960,910
 =====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========  ===========
