@@ -14,20 +14,21 @@ The block is flat, in sky130hd, at 75 MHz (clk_core, 13.333 ns) at
 ss_100C_1v60, with six kit SRAM macros, three clocks (clk_core, hclk,
 tclk) and two modes (func, shift).
 
-![Layout of run r07](runs/r07/layout_small.png)
+![Layout of run r08](runs/r08/layout_small.png)
 
-The block is not signed off. Run r07 (`runs/r07.rst`) takes the frozen RTL
-at full size to GDS with the scripted clock trees, a global route with no
-overflow and a detailed route with no violation; it shares its placement
-with run r06 (`runs/r06.rst`) and has the shorter tree. Its whole
-`signoff run`, in both modes at ss, tt and ff, gives SIGNOFF FAIL with 21
-checks passed (`runs/r07/signoff_run.txt`). DRC, LVS, routing, hold,
-output setup, port-register skew, IR drop and power pass. Still failing:
-setup on the scan_in port budgets (-0.98 ns), 55 slew and 1 capacitance
-pins, 2 antenna nets, clock-pin slew on 9 flops at tt, and the record of
-figures. Structure failed on an unread AHB-Lite input that is now listed.
-Each open item is in `signoff/pending` with its figure and cause. Release
-1.0 has not been made (see Release).
+The block is not signed off. Run r08 (`runs/r08.rst`) takes the frozen RTL
+at full size from a new placement to GDS, with chains that start beside
+their scan_in pins, the scripted clock trees with split branch drivers,
+and the ECO stage on the routed database. Its whole `signoff run`, in both
+modes at ss, tt and ff, gives SIGNOFF FAIL with 23 checks passed
+(`runs/r08/signoff_run.txt`). Setup and hold pass in both modes at every
+corner, and so do clocks, antennas, LVS, IR drop and power. Still failing:
+27 slew and 2 capacitance pins that the ECO left, 1,340 met3
+minimum-area shapes and 10 met1 errors in routing and DRC after the ECO's
+route, and the record of figures. Of the project's own checks, the
+insertion delay of hclk in func at ss (3.536 ns against 3.5 ns) and two
+skew-schedule entries miss. Each open item is in `signoff/pending` with
+its figure and cause. Release 1.0 has not been made (see Release).
 
 ## RTL freeze
 
@@ -38,39 +39,38 @@ report, review or failing test behind it.
 
 ## Targets and results
 
-Function and layout figures are from run r07 (`runs/r07.rst`): its whole
-sign-off run, and the project's own checks on its routed database with
-extracted parasitics (`make checks`, reports in `runs/r07/checks/`). r07
-is run r06's placement (commit 09530af) with the clock tree of commit
-d30fa9b and the skew schedule of 3d225ae, merged into main as 960dc43.
-Its final database was built without the ECO stage. r06's figures, with
-the earlier tree, are in its record.
+Function and layout figures are from run r08 (`runs/r08.rst`), built at
+commit ba0fa11 by `make signoff` in a checkout of its own, stage by stage
+(placement at 898f947, tree and route at f3169a3; no later commit changed
+an earlier stage's inputs): its whole sign-off run, and the project's own
+checks on its routed database with sign-off's extraction of each corner
+(`make checks`, reports in `runs/r08/checks/`).
 
-| Target | Requirement | Measured (r07) | Where | State |
+| Target | Requirement | Measured (r08) | Where | State |
 |---|---|---|---|---|
 | Throughput | 4 complex samples per clk_core cycle | 4.0 (`FIGURE samples_per_cycle`, workload run) | signoff bench | met |
 | Bench | every run passes on RTL | 17 of 17 items | signoff bench | met |
 | Coverage | 90% lines and branches | 98.2% lines, 97.6% branches | signoff coverage | met |
 | Mutants | 85% of 30, 70% of 20 control | 100% of 30, 100% of 20 control | signoff mutants | met |
-| Setup | 0 ns, both modes, ss, tt, ff | func ss -0.983 ns on 28 scan_in endpoints (every other path passes); shift passes | signoff slack | missed |
-| Hold | 0 ns, both modes, ss, tt, ff | +0.089 ns worst | signoff slack | met |
-| Electrical | 0.75 ns slew, Liberty capacitance | 55 pins over 0.75 ns (0.90 ns worst, tree builder buffers of one leaf net), 1 SRAM dout pin at 29.0 fF | signoff electrical | missed |
-| Clocks | clock-pin slew 150 ps at tt, port-register skew 0.5 ns func, 1.2 ns shift | slew 200 ps on 9 flops; port-register skew passes | signoff clocks | missed |
+| Setup | 0 ns, both modes, ss, tt, ff | +0.015 ns worst | signoff slack | met |
+| Hold | 0 ns, both modes, ss, tt, ff | +0.127 ns worst | signoff slack | met |
+| Electrical | 0.75 ns slew, Liberty capacitance | 27 pins over 0.75 ns at ss (1.06 ns worst, at five clkbuf_1 of the ECO's repair), 2 SRAM dout pins at 31.93 and 29.45 fF | signoff electrical | missed |
+| Clocks | clock-pin slew 150 ps at tt, port-register skew 0.5 ns func, 1.2 ns shift | slew 139.97 ps; port-register skew 0.19 ns func at ss | signoff clocks | met |
 | Utilization at the floorplan | 48% (synthesised cells plus macros over core) | 48.00% | `make check-utilization` | met |
 | Die area | at most 4,863,000 um2 | 4,862,764 um2 | signoff goals | met |
-| Placed instances | about 39,000 (estimate) | 82,980 routed (N_TAPS = 4) | signoff | see Sizing |
-| Scan chains | 8, within 10%, lockup latch, no chain ending on a synchroniser's first stage, tails near scan_out | 8 chains of 1,146 to 1,147 flops; one lockup latch; tails 180 to 235 um from the north window; flush passes on the final netlist and fails on a broken chain | `make scan-flush`, `make check-scan_balance`, `make floorplan-check` | met |
-| Clock muxes | side by side at the core centre | at the core centre | r07 | met |
-| Insertion delay | at most 3.5 ns, both modes, every corner | 2.87 ns ss, 1.55 ns tt, 1.04 ns ff (func clk_core); 2.87 ns ss (shift) | `make check-clock_tree` | met |
-| Skew among unscheduled flops | at most 0.6 ns | 0.88 ns ss, 0.45 ns tt, 0.28 ns ff (func clk_core and shift) | `make check-clock_tree` | missed at ss |
-| Skew schedule | offsets within 2.0 ns, routed within 200 ps | every plan offset 0.00 ns; 17 entries more than 0.2 ns off after routing | `make check-skew_schedule` | missed |
-| Hold buffers | under 8% of cell area | 0.02% | `make check-hold_buffers` | met |
-| Global route | no overflow | 0 | r07 | met |
-| Detailed route | clean | 0 violations | r07, signoff routing | met |
-| Antennas | none | 2 nets (r06: none) | signoff antenna | missed |
-| DRC and LVS | clean | clean | signoff drc, lvs | met |
-| Static IR drop | 3% per rail, 10 mW per SRAM | 0.387% (6.96 mV), fed at the 146 met5 strap ends of each rail (typical SRAM views: estimate) | signoff ir | met |
-| Power | (reported) | 170.22 mW, SRAMs at 10 mW each (estimate) | signoff power | \- |
+| Placed instances | about 39,000 (estimate) | 83,678 routed (N_TAPS = 4) | flow report | see Sizing |
+| Scan chains | 8, within 10%, lockup latch, no chain ending on a synchroniser's first stage, heads near scan_in, tails near scan_out | 8 chains of 1,146 to 1,147 flops; one lockup latch; heads 338 to 351 um from scan_in, tails 180 to 235 um from the north window; flush passes on the final netlist and fails on a broken chain | `make scan-flush`, `make check-scan_balance` | met |
+| Clock muxes | side by side at the core centre | at the core centre | r08 | met |
+| Insertion delay | at most 3.5 ns, both modes, every corner | clk_core 3.439 ns func and tclk 3.457 ns shift at ss; hclk 3.536 ns func at ss; under 1.93 ns at tt and ff | `make check-clock_tree` | missed (hclk at ss) |
+| Skew among unscheduled flops | at most 0.6 ns | 0.481 ns ss, 0.305 ns tt, 0.208 ns ff | `make check-clock_tree` | met |
+| Skew schedule | offsets within 2.0 ns, routed within 200 ps | 19 of 21 entries within 0.2 ns; two at -0.204 and -0.215 ns at ss | `make check-skew_schedule` | missed |
+| Hold buffers | under 8% of cell area | 0.32% | `make check-hold_buffers` | met |
+| Global route | no overflow | 0 | r08 | met |
+| Detailed route | clean | 0 in the router; sign-off's routing check finds 1,340 met3 minimum-area shapes and 4 met1 spacing errors | signoff routing | missed |
+| Antennas | none | none | signoff antenna | met |
+| DRC and LVS | clean | LVS clean; DRC 1,340 of m3.6 and 10 of m1.1/m1.2 | signoff drc, lvs | missed (DRC) |
+| Static IR drop | 3% per rail, 10 mW per SRAM | 0.387% (6.97 mV), fed at the 146 met5 strap ends of each rail (typical SRAM views: estimate) | signoff ir | met |
+| Power | (reported) | 172.1 mW, SRAMs at 10 mW each (estimate) | signoff power | \- |
 | Four-state reset | no control output unknown after reset | passes on the synthesised and final netlists; fails on its bad input | `make four-state` | met |
 
 ## Sizing and outline
@@ -166,38 +166,41 @@ Closed:
   engine's LMS start) is caught by the collide run's hold sweep.
 - Floorplan: SRAM edges on the gcell grid, u_taps and u_kstate facing the
   core (chosen by a global route of both, `runs/floorplan_study.rst`), local
-  ties for constant SRAM inputs. Global route with no overflow, detailed
-  route with no violation, DRC and LVS clean (r06 and r07).
-- Clock trees built by script: insertion delay under 3.5 ns in both modes
-  at every corner (r07), trees matched in shift.
-- Scan: eight chains within one flop of each other, one lockup latch, tails
-  near the north window; scan_out meets its budget. Flush and four-state
+  ties for constant SRAM inputs. Global route with no overflow and LVS clean
+  (r06 to r08).
+- Setup and hold in both modes at every corner, with the chains starting
+  beside scan_in and the ECO's repair (r08).
+- Clock trees built by script: skew under 0.6 ns at every corner, clock-pin
+  slew and port-register skew within sign-off's limits, insertion delay of
+  clk_core and tclk under 3.5 ns (r08).
+- Scan: eight chains within one flop of each other, one lockup latch, heads
+  beside scan_in and tails near the north window. Flush and four-state
   checks pass on the final netlist and fail on their bad inputs.
-- Hold at every corner, port-register skew, IR drop and hold-buffer area.
+- Antennas, IR drop and hold-buffer area (r08).
 - Hand-off views: `make views` built the GDS, LEF abstract, Liberty models
   (func at ss, tt, ff; shift at ss, ff), netlist, SPEF, integration SDCs
-  and routed skew schedule from r06's final database, and each view check
-  passed and failed on its bad view (`runs/r06.rst`, Hand-off views).
+  and routed skew schedule from r08's final database, and each view check
+  passed and failed on its bad view.
+- The own clock checks read sign-off's extraction of each corner and fail
+  on a SPEF that leaves nets with loads unannotated; r07's figures, first
+  taken from a SPEF written before 268 clock nets were renamed, were
+  measured again (`runs/r07.rst`, Correction).
 - CI: `make test` with the four-state check passes from a fresh clone with
   an empty HOME (timed above).
 
 Open, and why:
 
-- Setup on the scan_in budgets in func at ss (-0.98 ns, r07): the chains
-  started at the far end of their sectors. They now start beside their
-  scan_in pins (commit 15f3ffc, 338 to 507 um on r06's global placement),
-  which has not been through a routed run.
-- Slew, capacitance and antennas (r07: 55 slew pins, 1 capacitance pin, 2
-  antenna nets): the ECO stage that repairs them stopped on DRT-1010 in
-  r06, and r06's and r07's final databases were built without it. The
-  ECO stage now routes every signal net again after the repair
-  (`runs/r06.rst`, ECO). r07's slew pins sit at the tree builder's
-  buffers of one leaf net, where the tree takes the builder's root buffer
-  out.
-- Skew at ss (0.88 ns, r07) and the routed skew schedule (17 entries off):
-  the tree is trimmed on placement estimates only; a trim after routing is
-  the next step. Clock-pin slew on 9 flops at tt (200 ps) for the same
-  leaf-level reason.
+- Slew and capacitance (r08: 27 and 2 pins): the ECO's repair_design sized
+  its new buffers on nets without parasitics (clkbuf_1), and repairs before
+  its route only; the SRAM dout nets grew again in that route.
+- Routing and DRC (r08: 1,340 met3 minimum-area shapes, 10 met1 errors):
+  they appear after the ECO's route, which its own router reported clean;
+  the cause is not yet found.
+- Insertion delay of hclk in func at ss (3.536 ns, r08): the register tree
+  is trimmed to match the core tree in shift, which leaves it 0.16 ns later
+  from hclk in func.
+- Two skew-schedule entries 0.004 and 0.015 ns beyond their 0.2 ns
+  tolerance at ss (r08).
 - The record of sign-off figures (`runs/signoff.csv`) holds r05's figures.
 - The placed count is about twice the first estimate (see Sizing).
 - `make lvs` of the kit flow does not work as installed; LVS is left to
