@@ -1,6 +1,6 @@
-=====================================================
+=======================================================
 Run r08: chains from scan_in, split branch drivers, ECO
-=====================================================
+=======================================================
 
 Run r08 is the first full run since r06 with a new placement. It takes
 the frozen RTL through every stage in a checkout of its own, on 8
