@@ -869,20 +869,20 @@ Latency budget
 --------------
 
 The budget is taken at ss from the kit's ss Liberty, with the 5% late
-derate. The figures of run r07's tree are from its latency table at the
+derate. The figures of run r08's tree are from its latency table at the
 tree stage (placement parasitics, func mode, clk_core, ungated branches
 unless marked):
 
 =============================================  ============  ==============
-Segment                                        Budget        Run r07
+Segment                                        Budget        Run r08
 =============================================  ============  ==============
 Port, port buffer and wire to the mux          about 0.8     0.65
 Clock mux (mux2_4)                             about 0.42    0.54
-Head and root buffers                          \-            0.82
-Trunk driver and its wire                      about 0.7     0.51
-Clock gate (sdlclkp_4), gated branches         0.42 to 0.52  0.51
-Leaf level                                     about 0.5     0.79
-Mean arrival of the unscheduled flops          2.7           3.31
+Head and root buffers                          \-            0.84
+Trunk driver and its wire                      about 0.7     0.42
+Clock gate (sdlclkp_4), gated branches         0.42 to 0.52  0.54
+Leaf level                                     about 0.5     0.78
+Mean arrival of the unscheduled flops          2.7           3.23
 =============================================  ============  ==============
 
 The tree is designed for a mean arrival of the unscheduled flops of 2.7 ns
@@ -894,7 +894,11 @@ at ss, the mean was 3.21 ns, the latest pin 3.54 ns and the spread 0.55
 ns: the placement estimate put each branch within 0.04 ns (one standard
 deviation) of its routed arrival after the mux, and the port wire and mux
 about 0.13 ns late. The tree is therefore trimmed on placement parasitics
-only.
+only. On run r08's routed
+database, with sign-off's extraction at ss, the clk_core flops' mean was
+3.23 ns, their spread 0.48 ns and the latest clock pin 3.44 ns; the hclk
+tree's latest pin was 3.54 ns, since the register tree is trimmed to the
+core tree's arrival from tclk.
 
 In shift both trees run on tclk, so the skew limit covers both trees as one
 clock. Their mean arrivals from tclk must therefore match within 0.1 ns at
