@@ -123,7 +123,7 @@ You need these tools, as installed on the project's machines:
 | `make eco` | Repair on the routed database with the kit's extraction, and a new route |
 | `make final` | Final database, netlist, parasitics, GDS, reports and pictures |
 | `make signoff` | Everything above, then a whole `signoff run`, the scan flush and its fault, the own checks and their faults, the hand-off views and their faults, and the four-state check and its fault |
-| `make checks` | The own checks on the routed design: utilization by the specification's definition, insertion delay and skew in both modes at three corners, the skew schedule against the routed arrivals, hold-buffer area, chain balance |
+| `make checks` | The own checks on the routed design, with sign-off's extraction of each corner when it exists (else the flow's SPEF), failing on any net with a load left without parasitics: utilization by the specification's definition, insertion delay and skew in both modes at three corners, the skew schedule against the routed arrivals, hold-buffer area, chain balance |
 | `make views` | The hand-off set in `build/gdc/handoff/`: GDS, LEF abstract, Liberty models, netlist, SPEF, integration SDCs and the routed skew schedule |
 | `make four-state` | Icarus Verilog run of the synthesised and final netlists; no control output may be unknown after reset |
 | `make scan-flush` | Shifts a pattern through all eight chains of the final netlist and reports their lengths |
