@@ -132,9 +132,9 @@ You need these tools, as installed on the project's machines:
 
 `.ci/run` installs Icarus Verilog when it is missing and the Python
 packages into a virtual environment, and calls `make test`. From a fresh
-clone of commit 9c66c08 with an empty HOME, on 6 of the machine's 15 cores
-(`taskset`) while run r08's global route used others, it passed in 799 s
-(13 min 19 s; `make test` itself 790 s).
+clone of commit d794e58 with an empty HOME, on 8 of the machine's 15 cores
+(`taskset`), it passed in 636 s (10 min 36 s; `make test` itself 627 s).
+Later commits changed only the README.
 
 `build/` holds every result. Each flow stage reruns only when the hash of
 its inputs changes.
