@@ -13,6 +13,16 @@ set ::clock_trim_masters {
 # gave 1.2 ns of slew in run r06's tree.
 set ::clock_trim_strong {sky130_fd_sc_hd__clkbuf_16}
 set ::clock_trim_tolerance 0.03
+# Parasitics that clock_trim times on: "placement" estimates them again at
+# each call; "present" keeps those loaded, such as an ECO's extracted SPEF.
+set ::clock_trim_parasitics placement
+# Lead of the register tree over the core tree in shift, in ns
+# In func the register tree runs from hclk, whose port path to its mux was
+# 0.074 ns slower than tclk's in run r08's routed tree, so hclk's latest
+# arrival missed 3.5 ns at ss by 0.036 ns while shift passed. The register
+# tree is trimmed this much ahead of the core tree in shift, within the
+# 0.1 ns match that the specification allows there.
+set ::clock_trim_reg_lead 0.06
 
 proc clock_master {name} {
   return [[ord::get_db] findMaster $name]
@@ -344,7 +354,9 @@ proc clock_walk {inst masters pins mux target error} {
 # timed in functional mode.
 proc clock_trim {{reference ""}} {
   set block [ord::get_db_block]
-  estimate_parasitics -placement
+  if {$::clock_trim_parasitics eq "placement"} {
+    estimate_parasitics -placement
+  }
   set branches [clock_branches_load]
   set pin_lists {}
   foreach branch $branches {
@@ -359,15 +371,15 @@ proc clock_trim {{reference ""}} {
   if {$reference eq ""} {
     set reference [clock_reference $branches $pin_lists $means]
   }
-  puts [format "clock_trim: reference %.3f ns after the mux, %d branches; the register tree %+.3f ns for the muxes in shift" \
-    $reference [llength $branches] $mux_skew]
+  puts [format "clock_trim: reference %.3f ns after the mux, %d branches; the register tree %+.3f ns for the muxes in shift, %.3f ns lead" \
+    $reference [llength $branches] $mux_skew $::clock_trim_reg_lead]
   set misses 0
   set added 0
   set trimmed {}
   foreach branch $branches pins $pin_lists {
     lassign $branch name tree offset cells driver drive
     set masters [expr {$drive eq "strong" ? $::clock_trim_strong : $::clock_trim_masters}]
-    set target [expr {$reference + $offset + ($tree eq "reg" ? $mux_skew : 0)}]
+    set target [expr {$reference + $offset + ($tree eq "reg" ? $mux_skew - $::clock_trim_reg_lead : 0)}]
     set mux [clock_mux_arrival $tree]
     set error [expr {[clock_mean $pins] - $mux - $target}]
     set before $error
