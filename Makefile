@@ -49,7 +49,7 @@ CTS_INPUTS := flow/gdc/backend.mk flow/gdc/clock.tcl flow/gdc/clock_trunk.tcl fl
   constraints/gdc_flow.sdc
 GRT_INPUTS := flow/gdc/backend.mk flow/gdc/global_route_pre.tcl flow/gdc/global_route_post.tcl
 ROUTE_INPUTS := flow/gdc/backend.mk
-ECO_INPUTS := flow/gdc/eco.tcl constraints/gdc_flow.sdc $(wildcard flow/lib/clock_trim.tcl)
+ECO_INPUTS := flow/gdc/eco.tcl constraints/gdc_flow.sdc flow/lib/clock_trim.tcl flow/lib/extract_corner.tcl
 FINAL_INPUTS := flow/gdc/backend.mk
 
 # Write the stamp only when the hash differs, so that its date moves only then
@@ -132,19 +132,59 @@ $(RESULTS)/5_route.odb: $(STAMPS)/route.hash | $(RESULTS)/5_1_grt.odb
 
 # ECO on the routed database
 # The routed and filled database stays as 5_3_fillcell.odb; the repaired
-# one replaces 5_route.odb, which the final stage reads.
+# one replaces 5_route.odb, which the final stage reads. Two rounds, each
+# on parasitics extracted from its input in sessions of their own (see
+# flow/gdc/eco.tcl), then a report on the parasitics of the result.
+ECO_WORK = $(GDC_BUILD)/eco
+ECO_SETTINGS = SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
+  PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd GDC_ROOT=$(GDC_ROOT) GDC_REPORTS=$(GDC_BUILD)/reports \
+  GDC_SDC_FILE=$(GDC_ROOT)/constraints/gdc_flow.sdc HOLD_SLACK_MARGIN=0.15 \
+  FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
+  DONT_USE_CELLS="$$($(ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')"
+
+# Extract a database at the slow and fast corners: $(1) database, $(2) tag
+define eco_extract
+	@echo "eco: extract $(notdir $(1))"
+	@env VIEWS_ODB=$(1) VIEWS_CORNER=slow VIEWS_RULES=$(RCX_RULES).max.calibre VIEWS_TECH_LEF=$(KIT_TECH_LEF) \
+	  VIEWS_SPEF=$(ECO_WORK)/$(2)_slow.spef openroad -exit -no_init -no_splash -threads 1 \
+	  $(GDC_ROOT)/flow/lib/extract_corner.tcl > $(ECO_WORK)/$(2)_slow.log 2>&1 & slow=$$!; \
+	env VIEWS_ODB=$(1) VIEWS_CORNER=fast VIEWS_RULES=$(RCX_RULES).min.calibre VIEWS_TECH_LEF=$(KIT_TECH_LEF) \
+	  VIEWS_SPEF=$(ECO_WORK)/$(2)_fast.spef openroad -exit -no_init -no_splash -threads 1 \
+	  $(GDC_ROOT)/flow/lib/extract_corner.tcl > $(ECO_WORK)/$(2)_fast.log 2>&1 & fast=$$!; \
+	wait $$slow; a=$$?; wait $$fast; b=$$?; \
+	if [ $$a -ne 0 ] || [ $$b -ne 0 ]; then tail -5 $(ECO_WORK)/$(2)_*.log; echo "eco: extraction of $(2) failed"; exit 1; fi
+endef
+
+# One ECO round: $(1) round, $(2) input database, $(3) its extraction tag, $(4) output database
+define eco_round
+	@echo "eco: round $(1)"
+	@env $(ECO_SETTINGS) ECO_ROUND=$(1) ECO_INPUT_ODB=$(2) ECO_SPEF_SLOW=$(ECO_WORK)/$(3)_slow.spef \
+	  ECO_SPEF_FAST=$(ECO_WORK)/$(3)_fast.spef ECO_OUTPUT_ODB=$(4) ECO_OUTPUT_SDC=$(basename $(4)).sdc \
+	  ECO_LOG=$(ECO_WORK)/$(1).log \
+	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(GDC_ROOT)/flow/gdc/eco.tcl \
+	  > $(ECO_WORK)/$(1).log 2>&1 || { tail -20 $(ECO_WORK)/$(1).log; exit 1; }
+endef
+
 $(RESULTS)/5_4_eco.odb: $(STAMPS)/eco.hash | $(RESULTS)/5_route.odb
 	rm -f $(RESULTS)/6_*
-	ECO_INPUT_ODB=$(RESULTS)/5_3_fillcell.odb ECO_OUTPUT_ODB=$@ ECO_OUTPUT_SDC=$(RESULTS)/5_4_eco.sdc \
-	SLOW_LIB_FILES="$(SLOW_LIBS)" FAST_LIB_FILES="$(FAST_LIBS)" \
-	PLATFORM_DIR=$(FLOW_HOME)/platforms/sky130hd GDC_ROOT=$(GDC_ROOT) GDC_REPORTS=$(GDC_BUILD)/reports \
-	GDC_SDC_FILE=$(GDC_ROOT)/constraints/gdc_flow.sdc HOLD_SLACK_MARGIN=0.15 \
-	FILL_CELLS="sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2 sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8" \
-	DONT_USE_CELLS="$$($(ORFS) print-DONT_USE_CELLS | sed -n 's/^DONT_USE_CELLS: //p')" \
-	  openroad -exit -no_init -no_splash -threads $(NUM_CORES) $(GDC_ROOT)/flow/gdc/eco.tcl \
-	  > $(GDC_BUILD)/logs/5_4_eco.log 2>&1 || { tail -20 $(GDC_BUILD)/logs/5_4_eco.log; exit 1; }
+	$(MAKE) --no-print-directory eco-rounds ECO_INPUT=$(RESULTS)/5_3_fillcell.odb ECO_OUTPUT=$@
 	cp $@ $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+
+# The rounds from ECO_INPUT to ECO_OUTPUT, with no stage stamps
+.PHONY: eco-rounds
+eco-rounds:
+	@test -n "$(ECO_INPUT)" && test -n "$(ECO_OUTPUT)" || { echo "eco-rounds: set ECO_INPUT and ECO_OUTPUT"; exit 1; }
+	rm -rf $(ECO_WORK) $(GDC_BUILD)/reports/eco
+	mkdir -p $(ECO_WORK) $(GDC_BUILD)/logs
+	$(call eco_extract,$(ECO_INPUT),routed)
+	$(call eco_round,trim,$(ECO_INPUT),routed,$(ECO_WORK)/trim.odb)
+	$(call eco_extract,$(ECO_WORK)/trim.odb,trim)
+	$(call eco_round,repair,$(ECO_WORK)/trim.odb,trim,$(ECO_OUTPUT))
+	$(call eco_extract,$(ECO_OUTPUT),repair)
+	$(call eco_round,report,$(ECO_OUTPUT),repair,)
+	cat $(ECO_WORK)/trim.log $(ECO_WORK)/repair.log $(ECO_WORK)/report.log > $(GDC_BUILD)/logs/5_4_eco.log
+	cat $(GDC_BUILD)/reports/eco/summary.txt
 
 # Final database, netlist, parasitics and GDS
 $(RESULTS)/6_final.odb: $(STAMPS)/final.hash | $(RESULTS)/5_4_eco.odb

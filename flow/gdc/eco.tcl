@@ -1,7 +1,44 @@
-# gdc ECO on the routed database
+# gdc ECO on the routed database, one round a session
+#
+# ECO_ROUND names the round:
+#   trim    the clock branches trimmed again, then electrical and timing repair
+#   repair  electrical and timing repair only
+#   report  the summary and reports of the database, with no change
+# Each round reads the parasitics extracted from its input database in
+# sessions of their own (ECO_SPEF_SLOW, ECO_SPEF_FAST). Extraction in this
+# session would reorder every wire, and the database written after it lost
+# the router's min-area patches: r08's ECO so left 1,340 met3 shapes under
+# the minimum area that sign-off's routing check and DRC found, while its
+# router had reported none.
 
+foreach name {ECO_ROUND ECO_INPUT_ODB ECO_SPEF_SLOW ECO_SPEF_FAST GDC_REPORTS GDC_SDC_FILE} {
+  if {![info exists ::env($name)] || $::env($name) eq ""} {
+    puts "eco: $name is not set"
+    exit 1
+  }
+}
+set round $::env(ECO_ROUND)
+if {$round ni {trim repair report}} {
+  puts "eco: ECO_ROUND is $round, not trim, repair or report"
+  exit 1
+}
+if {$round ne "report"} {
+  foreach name {ECO_OUTPUT_ODB ECO_OUTPUT_SDC ECO_LOG HOLD_SLACK_MARGIN FILL_CELLS} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      puts "eco: $name is not set"
+      exit 1
+    }
+  }
+}
+foreach file [list $::env(ECO_INPUT_ODB) $::env(ECO_SPEF_SLOW) $::env(ECO_SPEF_FAST)] {
+  if {![file isfile $file] || [file size $file] == 0} {
+    puts "eco: input $file is missing or empty"
+    exit 1
+  }
+}
 set report_dir $::env(GDC_REPORTS)/eco
 file mkdir $report_dir
+puts "eco: round $round on $::env(ECO_INPUT_ODB)"
 
 # Load the routed database at both corners
 read_db $::env(ECO_INPUT_ODB)
@@ -29,29 +66,26 @@ read_sdc $::env(GDC_SDC_FILE)
 set_false_path -from [get_clocks hclk] -through [get_pins scan_lockup_*/Q] -to [get_clocks clk_core]
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
-
-# Extract each corner with the kit's rules, as sign-off does
-# The platform's rules file gives nets about 8% less capacitance and 16%
-# less resistance, so r05's flow saw 954 slew misses where sign-off saw 1,809.
-set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
-proc extract_corners {tag} {
-  global rules_dir report_dir
-  foreach {corner rules} {slow max fast min} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $rules_dir/rules.openrcx.sky130A.$rules.calibre
-    write_spef $report_dir/${tag}_$corner.spef
-  }
-  foreach corner {slow fast} {
-    read_spef -corner $corner $report_dir/${tag}_$corner.spef
-  }
+# The placement estimate comes first, so that a net that the repair makes
+# gets an estimated wire; the SPEF then replaces every net's estimate. Read
+# without the estimate, the repair sees a new net with no wire at all
+# (EST-0027): r08's single round sized five buffers as clkbuf_1 so, and
+# they left 27 slew misses at sign-off. With the estimate first,
+# repair_design found the same 21 slew and 4 capacitance misses on r08's
+# routed database as with the SPEF alone, so the extracted values stand.
+proc eco_parasitics {} {
+  estimate_parasitics -placement
+  read_spef -corner slow $::env(ECO_SPEF_SLOW)
+  read_spef -corner fast $::env(ECO_SPEF_FAST)
 }
+eco_parasitics
 
 # Summarise timing and electrical misses
 proc eco_summary {label} {
   global report_dir
   set file [open $report_dir/summary.txt a]
   foreach corner {slow fast} {
-    set line [format "%-6s %-5s setup %8.3f ns  hold %8.3f ns  tns %9.3f ns" $label $corner \
+    set line [format "%-14s %-5s setup %8.3f ns  hold %8.3f ns  tns %9.3f ns" $label $corner \
       [worst_slack -corner $corner -max] [worst_slack -corner $corner -min] \
       [total_negative_slack -corner $corner -max]]
     puts $file $line
@@ -59,20 +93,28 @@ proc eco_summary {label} {
   }
   set slew [sta::max_slew_violation_count]
   set cap [sta::max_capacitance_violation_count]
-  set line [format "%-6s slew violations %d, capacitance violations %d" $label $slew $cap]
+  set line [format "%-14s slew violations %d, capacitance violations %d" $label $slew $cap]
   puts $file $line
   puts "eco: $line"
   close $file
 }
 
-file delete $report_dir/summary.txt
-extract_corners before
-eco_summary before
-report_check_types -max_slew -max_capacitance -violators > $report_dir/before_electrical.rpt
-report_checks -path_delay max -group_path_count 5 -corner slow > $report_dir/before_setup_slow.rpt
-report_checks -path_delay min -group_path_count 5 -corner fast > $report_dir/before_hold_fast.rpt
+proc eco_reports {tag} {
+  global report_dir
+  report_check_types -max_slew -max_capacitance -violators > $report_dir/${tag}_electrical.rpt
+  report_checks -path_delay max -group_path_count 5 -corner slow > $report_dir/${tag}_setup_slow.rpt
+  report_checks -path_delay min -group_path_count 5 -corner fast > $report_dir/${tag}_hold_fast.rpt
+}
 
-# Snapshot every instance and every net's pins, to find what the repair touches
+if {$round eq "report"} {
+  eco_summary "after"
+  eco_reports after
+  exit 0
+}
+eco_summary "$round before"
+eco_reports ${round}_before
+
+# Snapshot every instance and every net's pins, to find what the round touches
 set block [ord::get_db_block]
 proc net_pins {net} {
   return [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
@@ -88,14 +130,150 @@ foreach net [$block getNets] {
   }
 }
 
-# Repair on the extracted parasitics
 remove_fillers
+
+# Trim the clock branches on the extracted parasitics
+# The tree stage trims them on placement parasitics. On r08's routed
+# parasitics two scheduled groups were 0.204 and 0.215 ns off their ss
+# column, and hclk's latest func arrival at ss 0.036 ns over 3.5 ns. The
+# skew schedule's groups and the register tree are trimmed again here, to
+# the mean arrival of the core tree's other branches; those keep their
+# cells, since their spread was within the limit and each changed cell
+# means another route.
+set ::eco_trim_branches {^(hist[0-3]_clk[01]|taps_clk[01]|kstate_clk[01]|eq[0-3]_taps_[0-9]+|hist[0-3]_read_add_write_[0-9]+|table_read_data_[0-9]+)$}
+proc eco_trim {} {
+  set block [ord::get_db_block]
+  set branches [clock_branches_load]
+  set chosen {}
+  set total 0.0
+  set count 0
+  set_case_analysis 0 [get_ports scan_mode]
+  foreach branch $branches {
+    lassign $branch name tree offset
+    if {$tree eq "reg" || [regexp $::eco_trim_branches $name]} {
+      lappend chosen $branch
+      continue
+    }
+    set pins [clock_leaf_pins [$block findInst [lindex $branch 4]]]
+    set mean [clock_mean $pins]
+    if {$tree eq "core" && $mean ne ""} {
+      set total [expr {$total + ($mean - [clock_mux_arrival core]) * [llength $pins]}]
+      incr count [llength $pins]
+    }
+  }
+  unset_case_analysis [get_ports scan_mode]
+  if {$count == 0 || [llength $chosen] == 0} {
+    puts "eco: no clock branches to trim or to trim to"
+    exit 1
+  }
+  set reference [expr {$total / $count}]
+  puts [format "eco: %d of %d clock branches trimmed to %.3f ns after the mux" [llength $chosen] [llength $branches] $reference]
+  # clock_trim saves the branches that it was given, so the others are put back after it
+  clock_branches_save $chosen
+  clock_trim $reference
+  clock_trim $reference
+  set trimmed {}
+  foreach branch [clock_branches_load] {
+    dict set trimmed [lindex $branch 0] $branch
+  }
+  clock_branches_save [lmap branch $branches {
+    expr {[dict exists $trimmed [lindex $branch 0]] ? [dict get $trimmed [lindex $branch 0]] : $branch}
+  }]
+}
+
+if {$round eq "trim"} {
+  source $::env(GDC_ROOT)/flow/lib/clock_trim.tcl
+  set ::clock_trim_parasitics present
+  # A resized clock cell keeps its wires and so its extracted parasitics,
+  # which the placement estimate in clock_estimate_nets would replace.
+  proc clock_estimate_nets {inst} {}
+  eco_trim
+  # The trim's new delay cells leave the repair an inconsistent parasitics
+  # state (EST-0104), so both are read again: the estimate for the new
+  # nets, the SPEF for the rest.
+  eco_parasitics
+}
+
+# Buffer the SRAM outputs that miss a slew or capacitance limit
+# repair_design leaves them: on r08's routed database three u_hist1 dout1
+# pins stayed over their 27.56 fF limit, each driving a read-add-write flop
+# and an antenna diode about 115 um away, and two repair buffers on
+# u_hist2's outputs over 0.75 ns of slew at their inputs. A buffer beside
+# the pin, outside the macro, takes the net's loads.
+proc eco_buffer_macro_outputs {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+  set text [sta::with_output_to_variable out {report_check_types -max_slew -max_capacitance -violators}]
+  set nets {}
+  foreach line [split $out \n] {
+    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $line -> pin]} {
+      continue
+    }
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+    if {$net ne "NULL"} {
+      dict set nets [$net getName] $net
+    }
+  }
+  set count 0
+  dict for {name net} $nets {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq ""} {
+      continue
+    }
+    set macro [[$driver getInst] getBBox]
+    lassign [list [[$driver getBBox] xCenter] [[$driver getBBox] yCenter]] x y
+    set gap [expr {5 * [$block getDbUnitsPerMicron]}]
+    foreach {edge distance} [list bottom [expr {$y - [$macro yMin]}] top [expr {[$macro yMax] - $y}] \
+                               left [expr {$x - [$macro xMin]}] right [expr {[$macro xMax] - $x}]] {
+      if {![info exists nearest] || $distance < [lindex $nearest 1]} {
+        set nearest [list $edge $distance]
+      }
+    }
+    switch [lindex $nearest 0] {
+      bottom { set y [expr {[$macro yMin] - $gap}] }
+      top { set y [expr {[$macro yMax] + $gap}] }
+      left { set x [expr {[$macro xMin] - $gap}] }
+      right { set x [expr {[$macro xMax] + $gap}] }
+    }
+    unset nearest
+    set buffer_name eco_macro_buffer_$count
+    while {[$block findInst $buffer_name] ne "NULL"} {
+      incr count
+      set buffer_name eco_macro_buffer_$count
+    }
+    set buffer [odb::dbInst_create $block $master $buffer_name]
+    set output [odb::dbNet_create $block ${buffer_name}_net]
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $driver} {
+        $iterm disconnect
+        $iterm connect $output
+      }
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $output
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "eco: $buffer_name on [[$driver getInst] getName]/[[$driver getMTerm] getName] ($name)"
+    incr count
+  }
+  puts "eco: $count SRAM outputs buffered"
+}
+
+# Repair on the extracted parasitics
 repair_design -slew_margin 10 -cap_margin 10
+eco_buffer_macro_outputs
 repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
-if {[file exists $::env(GDC_ROOT)/flow/lib/clock_trim.tcl]} {
-  source $::env(GDC_ROOT)/flow/lib/clock_trim.tcl
-}
 
 # Legalise only the new and resized cells
 # Unchanged cells are locked, so that the placement stays as routed.
@@ -146,54 +324,97 @@ foreach net [$block getNets] {
 }
 
 # Route every signal net again
-# The router cannot read back some wires that it wrote itself: its jogs
-# at the SRAM pins and some met1 patches stop it with DRT-1010
-# (non-orthogonal wire), on nets that the repair never touched, as r06's
-# first ECO showed. So the ECO tears up every signal wire and routes the
-# repaired netlist again, from a fresh global route with the flow's layer
-# adjustments.
-set torn 0
-foreach net [$block getNets] {
-  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
-    continue
+# The wires of the touched nets alone were taken off in a trial on r08's
+# routed database: the global router then sees none of the routed nets
+# (an incremental global route in a new session neither), and the
+# detailed router stopped at 560 shorts and spacing errors, most of them
+# on the port and head nets of the clock trees, whose wires it had read
+# back with their double-width rule. So the round tears up every signal
+# wire and routes the netlist again from a global route of every net, with
+# the flow's layer adjustments, as the flow's route stages do. A round
+# that changed nothing keeps its input's wires.
+if {$moved == 0 && [dict size $touched] == 0} {
+  puts "eco: round $round changed nothing; the routes stay"
+} else {
+  set torn 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr torn
+    }
   }
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr torn
-  }
-}
-puts "eco: $torn nets torn up, [dict size $touched] of them with changed pins"
+  puts "eco: $torn nets torn up, [dict size $touched] of them with changed pins"
+  set_routing_layers -signal met1-met4
+  source $::env(GDC_ROOT)/flow/gdc/global_route_pre.tcl
+  global_route -congestion_iterations 30 -congestion_report_file $report_dir/${round}_congestion.rpt -verbose
+  # Antennas are repaired on the global route first, as in the flow's
+  # global route stage. Repaired only after detailed routing, r08's first
+  # ECO met 447 antenna nets there, and the second round of repair moved
+  # every cell and stopped on congestion (GRT-0232).
+  repair_antennas -iterations 5 -ratio_margin 30
+  check_placement
 
-set_routing_layers -signal met1-met4
-source $::env(GDC_ROOT)/flow/gdc/global_route_pre.tcl
-global_route -congestion_iterations 30 -congestion_report_file $report_dir/congestion.rpt -verbose
-# Antennas are repaired on the global route first, as in the flow's
-# global route stage. Repaired only after detailed routing, r08's first
-# ECO met 447 antenna nets there, and the second round of repair moved
-# every cell and stopped on congestion (GRT-0232).
-repair_antennas -iterations 5 -ratio_margin 30
-check_placement
-detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
-# The router reports one round of repair only on a detailed route
-# (GRT-0121), so each round is one iteration.
-for {set round 0} {$round < 2 && [repair_antennas -ratio_margin 30 -iterations 1]} {incr round} {
-  detailed_route -output_drc $report_dir/route_drc.rpt -verbose 1
+  # Detailed route, with the wires of pins that lost their access taken off
+  # In the trial above the router stopped at its first iteration with
+  # DRT-1231 (a pin without access point) on reset pins of nets that the
+  # round never touched. Their wires are taken off, and the route starts
+  # again, up to three times. The pins are read from this session's own
+  # log, since the router's messages don't reach Tcl.
+  proc eco_detailed_route {} {
+    global report_dir round
+    set block [ord::get_db_block]
+    for {set attempt 1} {1} {incr attempt} {
+      set start [file size $::env(ECO_LOG)]
+      if {![catch {detailed_route -output_drc $report_dir/${round}_route_drc.rpt -verbose 1} message]} {
+        return
+      }
+      if {![string match *DRT-1231* $message] || $attempt > 3} {
+        error "eco: detailed route failed on attempt $attempt: $message"
+      }
+      flush stdout
+      after 1000
+      set log [open $::env(ECO_LOG)]
+      seek $log $start
+      set text [read $log]
+      close $log
+      set nets {}
+      foreach {line pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+          error "eco: DRT-1231 names $pin, which is not in the database"
+        }
+        set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          lappend nets [$net getName]
+        }
+      }
+      if {[llength $nets] == 0} {
+        error "eco: DRT-1231 on attempt $attempt, but no routed net found at its pins in $::env(ECO_LOG)"
+      }
+      puts "eco: attempt $attempt stopped on pins without access; [llength $nets] nets taken up: [lrange $nets 0 9]"
+      global_route -congestion_iterations 30 -congestion_report_file $report_dir/${round}_congestion.rpt -verbose
+    }
+  }
+  eco_detailed_route
+  # The router reports one round of antenna repair only on a detailed route
+  # (GRT-0121), so each round is one iteration.
+  for {set count 0} {$count < 2 && [repair_antennas -ratio_margin 30 -iterations 1]} {incr count} {
+    eco_detailed_route
+  }
+  check_antennas -report_file $report_dir/${round}_antennas.rpt
 }
-check_antennas -report_file $report_dir/antennas.rpt
 
 # Fill and reconnect supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
-# Time the result on fresh parasitics
-extract_corners after
-eco_summary after
-report_check_types -max_slew -max_capacitance -violators > $report_dir/after_electrical.rpt
-report_checks -path_delay max -group_path_count 5 -corner slow > $report_dir/after_setup_slow.rpt
-report_checks -path_delay min -group_path_count 5 -corner fast > $report_dir/after_hold_fast.rpt
-
 write_db $::env(ECO_OUTPUT_ODB)
 write_sdc $::env(ECO_OUTPUT_SDC)
-puts [exec cat $report_dir/summary.txt]
+puts "eco: round $round wrote $::env(ECO_OUTPUT_ODB)"
