@@ -863,7 +863,17 @@ placement parasitics. It puts delay cells in front of an early branch at
 its driver, takes out a delay cell that leaves the branch further off,
 and estimates the wires of every changed net again before it times the
 branch. Each register-tree branch is trimmed to the core tree's arrival
-from tclk, so that the two trees match in shift.
+from tclk less 0.06 ns. The two trees then match within 0.1 ns in shift,
+and hclk, whose port path to its mux is the slower one on the routed
+database, gains as much in func.
+
+The ECO stage trims again on the routed database, with parasitics
+extracted at ss with the kit's rules: the skew schedule's groups and the
+register-tree branches, to the mean arrival after the mux of the core
+tree's other branches. Those other branches keep their cells, since each
+changed cell means another route. On run r08's routed database the
+placement estimate had put two schedule groups 0.20 and 0.22 ns early and
+the register tree 0.23 ns early.
 
 Latency budget
 --------------
@@ -893,8 +903,8 @@ insertion limit. On run r07's routed database, with sign-off's extraction
 at ss, the mean was 3.21 ns, the latest pin 3.54 ns and the spread 0.55
 ns: the placement estimate put each branch within 0.04 ns (one standard
 deviation) of its routed arrival after the mux, and the port wire and mux
-about 0.13 ns late. The tree is therefore trimmed on placement parasitics
-only. On run r08's routed
+about 0.13 ns late. The unscheduled branches are therefore trimmed on
+placement parasitics only. On run r08's routed
 database, with sign-off's extraction at ss, the clk_core flops' mean was
 3.23 ns, their spread 0.48 ns and the latest clock pin 3.44 ns; the hclk
 tree's latest pin was 3.54 ns, since the register tree is trimmed to the
