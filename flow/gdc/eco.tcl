@@ -73,6 +73,10 @@ set_propagated_clock [all_clocks]
 # they left 27 slew misses at sign-off. With the estimate first,
 # repair_design found the same 21 slew and 4 capacitance misses on r08's
 # routed database as with the SPEF alone, so the extracted values stand.
+# The fillers come out first: taken out after the parasitics are read,
+# they leave the repair an inconsistent parasitics state (EST-0104), as
+# r09's repair round showed.
+remove_fillers
 proc eco_parasitics {} {
   estimate_parasitics -placement
   read_spef -corner slow $::env(ECO_SPEF_SLOW)
@@ -129,8 +133,6 @@ foreach net [$block getNets] {
     set pins_before([$net getName]) [net_pins $net]
   }
 }
-
-remove_fillers
 
 # Trim the clock branches on the extracted parasitics
 # The tree stage trims them on placement parasitics. On r08's routed
