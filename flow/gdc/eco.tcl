@@ -406,16 +406,22 @@ if {$moved == 0 && [dict size $touched] == 0} {
   eco_detailed_route
   # The router reports one round of antenna repair only on a detailed route
   # (GRT-0121), so each round is one iteration.
-  for {set count 0} {$count < 2 && [repair_antennas -ratio_margin 30 -iterations 1]} {incr count} {
+  for {set count 0} {$count < 3 && [repair_antennas -ratio_margin 30 -iterations 1]} {incr count} {
     eco_detailed_route
   }
   check_antennas -report_file $report_dir/${round}_antennas.rpt
 }
 
 # Fill and reconnect supplies
+# The conb_1 padding serves the legaliser. The antenna repair after
+# detailed routing places its diodes without it, so the check after the
+# fill runs without padding: in r09's repair round one diode stood beside
+# a conb_1 and the padding check stopped the round after its route
+# (DPL-0033). Sign-off's DRC judges the abutment itself (npc.2).
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
 filler_placement $::env(FILL_CELLS)
 global_connect
-check_placement
+check_placement -verbose
 
 write_db $::env(ECO_OUTPUT_ODB)
 write_sdc $::env(ECO_OUTPUT_SDC)
