@@ -190,6 +190,10 @@ if {$round eq "trim"} {
   # which the placement estimate in clock_estimate_nets would replace.
   proc clock_estimate_nets {inst} {}
   eco_trim
+  # A delay cell's new net bears the cell's name, which yosys refuses in
+  # sign-off's netlist (r09's first sign-off: "Cannot add cell"), as the
+  # tree stage's own nets are renamed after its trim.
+  source $::env(GDC_ROOT)/flow/lib/unique_net_names.tcl
   # The trim's new delay cells leave the repair an inconsistent parasitics
   # state (EST-0104), so both are read again: the estimate for the new
   # nets, the SPEF for the rest.
@@ -329,9 +333,9 @@ foreach net [$block getNets] {
 # The wires of the touched nets alone were taken off in a trial on r08's
 # routed database: the global router then sees none of the routed nets
 # (an incremental global route in a new session neither), and the
-# detailed router stopped at 560 shorts and spacing errors, most of them
-# on the port and head nets of the clock trees, whose wires it had read
-# back with their double-width rule. So the round tears up every signal
+# detailed router stopped at 560 shorts and spacing errors, 112 of them
+# on the port, head and root nets of the clock trees, whose wires it had
+# read back with their double-width rule. So the round tears up every signal
 # wire and routes the netlist again from a global route of every net, with
 # the flow's layer adjustments, as the flow's route stages do. A round
 # that changed nothing keeps its input's wires.
