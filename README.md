@@ -14,21 +14,19 @@ The block is flat, in sky130hd, at 75 MHz (clk_core, 13.333 ns) at
 ss_100C_1v60, with six kit SRAM macros, three clocks (clk_core, hclk,
 tclk) and two modes (func, shift).
 
-![Layout of run r08](runs/r08/layout_small.png)
+![Layout of run r09](runs/r09/layout_small.png)
 
-The block is not signed off. Run r08 (`runs/r08.rst`) takes the frozen RTL
-at full size from a new placement to GDS, with chains that start beside
-their scan_in pins, the scripted clock trees with split branch drivers,
-and the ECO stage on the routed database. Its whole `signoff run`, in both
-modes at ss, tt and ff, gives SIGNOFF FAIL with 23 checks passed
-(`runs/r08/signoff_run.txt`). Setup and hold pass in both modes at every
-corner, and so do clocks, antennas, LVS, IR drop and power. Still failing:
-27 slew and 2 capacitance pins that the ECO left, 1,340 met3
-minimum-area shapes and 10 met1 errors in routing and DRC after the ECO's
-route, and the record of figures. Of the project's own checks, the
-insertion delay of hclk in func at ss (3.536 ns against 3.5 ns) and two
-skew-schedule entries miss. Each open item is in `signoff/pending` with
-its figure and cause. Release 1.0 has not been made (see Release).
+The block is not signed off. Run r09 (`runs/r09.rst`) takes the frozen RTL
+at full size from r08's placement to GDS, with the register tree trimmed
+ahead of the core tree, and the ECO stage in rounds on parasitics
+extracted in sessions of their own. Its whole `signoff run`, in both
+modes at ss, tt and ff, gives SIGNOFF FAIL with 26 checks passed
+(`runs/r09/signoff_run.txt`). Setup and hold, clocks, antennas, routing
+rules, DRC, LVS, IR drop and power pass, and so does every one of the
+project's own checks. Still failing: 2 electrical pins of u_hist1 (csb1 at
+0.785 ns of slew, dout1[25] at 27.64 fF), and the record of figures,
+which waits for them. Each open item is in `signoff/pending` with its
+figure and cause. Release 1.0 has not been made (see Release).
 
 ## RTL freeze
 
@@ -39,38 +37,39 @@ report, review or failing test behind it.
 
 ## Targets and results
 
-Function and layout figures are from run r08 (`runs/r08.rst`), built at
-commit ba0fa11 by `make signoff` in a checkout of its own, stage by stage
-(placement at 898f947, tree and route at f3169a3; no later commit changed
-an earlier stage's inputs): its whole sign-off run, and the project's own
-checks on its routed database with sign-off's extraction of each corner
-(`make checks`, reports in `runs/r08/checks/`).
+Function and layout figures are from run r09 (`runs/r09.rst`), built
+stage by stage in a checkout of its own: placement as r08's, tree and
+routes at commit 5512292, the ECO's rounds at 2847607 to dfd78ab (its
+second round run by hand from the first round's database after each fix),
+and the final stage, whole sign-off run and the project's own checks at
+87bda83, with sign-off's extraction of each corner (`make checks`,
+reports in `runs/r09/checks/`).
 
-| Target | Requirement | Measured (r08) | Where | State |
+| Target | Requirement | Measured (r09) | Where | State |
 |---|---|---|---|---|
 | Throughput | 4 complex samples per clk_core cycle | 4.0 (`FIGURE samples_per_cycle`, workload run) | signoff bench | met |
 | Bench | every run passes on RTL | 17 of 17 items | signoff bench | met |
 | Coverage | 90% lines and branches | 98.2% lines, 97.6% branches | signoff coverage | met |
 | Mutants | 85% of 30, 70% of 20 control | 100% of 30, 100% of 20 control | signoff mutants | met |
-| Setup | 0 ns, both modes, ss, tt, ff | +0.015 ns worst | signoff slack | met |
-| Hold | 0 ns, both modes, ss, tt, ff | +0.127 ns worst | signoff slack | met |
-| Electrical | 0.75 ns slew, Liberty capacitance | 27 pins over 0.75 ns at ss (1.06 ns worst, at five clkbuf_1 of the ECO's repair), 2 SRAM dout pins at 31.93 and 29.45 fF | signoff electrical | missed |
-| Clocks | clock-pin slew 150 ps at tt, port-register skew 0.5 ns func, 1.2 ns shift | slew 139.97 ps; port-register skew 0.19 ns func at ss | signoff clocks | met |
+| Setup | 0 ns, both modes, ss, tt, ff | +0.010 ns worst (func, ss) | signoff slack | met |
+| Hold | 0 ns, both modes, ss, tt, ff | +0.140 ns worst at ff (the ECO's report round) | signoff slack | met |
+| Electrical | 0.75 ns slew, Liberty capacitance | 1 pin over 0.75 ns at ss (u_hist1/u_macro/csb1, 0.785 ns, 33 antenna diodes on its net) and 1 SRAM dout pin at 27.64 fF (limit 27.56 fF) | signoff electrical | missed |
+| Clocks | clock-pin slew 150 ps at tt, port-register skew 0.5 ns func, 1.2 ns shift | all 13 items pass | signoff clocks | met |
 | Utilization at the floorplan | 48% (synthesised cells plus macros over core) | 48.00% | `make check-utilization` | met |
 | Die area | at most 4,863,000 um2 | 4,862,764 um2 | signoff goals | met |
-| Placed instances | about 39,000 (estimate) | 83,678 routed (N_TAPS = 4) | flow report | see Sizing |
-| Scan chains | 8, within 10%, lockup latch, no chain ending on a synchroniser's first stage, heads near scan_in, tails near scan_out | 8 chains of 1,146 to 1,147 flops; one lockup latch; heads 338 to 351 um from scan_in, tails 180 to 235 um from the north window; flush passes on the final netlist and fails on a broken chain | `make scan-flush`, `make check-scan_balance` | met |
-| Clock muxes | side by side at the core centre | at the core centre | r08 | met |
-| Insertion delay | at most 3.5 ns, both modes, every corner | clk_core 3.439 ns func and tclk 3.457 ns shift at ss; hclk 3.536 ns func at ss; under 1.93 ns at tt and ff | `make check-clock_tree` | missed (hclk at ss) |
-| Skew among unscheduled flops | at most 0.6 ns | 0.481 ns ss, 0.305 ns tt, 0.208 ns ff | `make check-clock_tree` | met |
-| Skew schedule | offsets within 2.0 ns, routed within 200 ps | 19 of 21 entries within 0.2 ns; two at -0.204 and -0.215 ns at ss | `make check-skew_schedule` | missed |
-| Hold buffers | under 8% of cell area | 0.32% | `make check-hold_buffers` | met |
-| Global route | no overflow | 0 | r08 | met |
-| Detailed route | clean | 0 in the router; sign-off's routing check finds 1,340 met3 minimum-area shapes and 4 met1 spacing errors | signoff routing | missed |
+| Placed instances | about 39,000 (estimate) | 83,928 routed (N_TAPS = 4) | flow report | see Sizing |
+| Scan chains | 8, within 10%, lockup latch, no chain ending on a synchroniser's first stage, heads near scan_in, tails near scan_out | 8 chains of 1,146 to 1,147 flops; one lockup latch; heads 338 to 351 um from scan_in, tails 180 to 235 um from the north window; flush passes on r09's final netlist and fails on a broken chain | `make scan-flush`, `make check-scan_balance` | met |
+| Clock muxes | side by side at the core centre | at the core centre | r09 | met |
+| Insertion delay | at most 3.5 ns, both modes, every corner | tclk 3.412 ns shift, clk_core 3.355 ns and hclk 3.351 ns func at ss; under 1.9 ns at tt and ff | `make check-clock_tree` | met |
+| Skew among unscheduled flops | at most 0.6 ns | 0.395 ns ss, 0.249 ns tt, 0.175 ns ff | `make check-clock_tree` | met |
+| Skew schedule | offsets within 2.0 ns, routed within 200 ps | all 21 entries within 0.128 ns at ss, tt and ff | `make check-skew_schedule` | met |
+| Hold buffers | under 8% of cell area | 0.31% | `make check-hold_buffers` | met |
+| Global route | no overflow | 0 | r09 | met |
+| Detailed route | clean | every routing rule passes in sign-off's check | signoff routing | met |
 | Antennas | none | none | signoff antenna | met |
-| DRC and LVS | clean | LVS clean; DRC 1,340 of m3.6 and 10 of m1.1/m1.2 | signoff drc, lvs | missed (DRC) |
-| Static IR drop | 3% per rail, 10 mW per SRAM | 0.387% (6.97 mV), fed at the 146 met5 strap ends of each rail (typical SRAM views: estimate) | signoff ir | met |
-| Power | (reported) | 172.1 mW, SRAMs at 10 mW each (estimate) | signoff power | \- |
+| DRC and LVS | clean | both clean | signoff drc, lvs | met |
+| Static IR drop | 3% per rail, 10 mW per SRAM | passes in r09; figure of r08: 0.387% (6.97 mV), fed at the 146 met5 strap ends of each rail (typical SRAM views: estimate) | signoff ir | met |
+| Power | (reported) | passes in r09; figure of r08: 172.1 mW, SRAMs at 10 mW each (estimate) | signoff power | \- |
 | Four-state reset | no control output unknown after reset | passes on the synthesised and final netlists; fails on its bad input | `make four-state` | met |
 
 ## Sizing and outline
@@ -167,20 +166,24 @@ Closed:
 - Floorplan: SRAM edges on the gcell grid, u_taps and u_kstate facing the
   core (chosen by a global route of both, `runs/floorplan_study.rst`), local
   ties for constant SRAM inputs. Global route with no overflow and LVS clean
-  (r06 to r08).
-- Setup and hold in both modes at every corner, with the chains starting
-  beside scan_in and the ECO's repair (r08).
-- Clock trees built by script: skew under 0.6 ns at every corner, clock-pin
-  slew and port-register skew within sign-off's limits, insertion delay of
-  clk_core and tclk under 3.5 ns (r08).
+  (r06 to r09).
+- Setup and hold in both modes at every corner (r08, r09).
+- Clock trees built by script: insertion delay under 3.5 ns for every
+  clock in both modes at every corner, skew under 0.6 ns, the skew
+  schedule within 0.2 ns at ss, tt and ff after routing, clock-pin slew
+  and port-register skew within sign-off's limits (r09).
+- Routing rules and DRC clean after the ECO (r09): the ECO no longer
+  writes a database after an extraction in its own session, which had
+  dropped the router's min-area patches in r08.
 - Scan: eight chains within one flop of each other, one lockup latch, heads
-  beside scan_in and tails near the north window. Flush and four-state
-  checks pass on the final netlist and fail on their bad inputs.
-- Antennas, IR drop and hold-buffer area (r08).
+  beside scan_in and tails near the north window. The flush passes on r09's
+  final netlist and fails on its bad input.
+- Antennas, IR drop, LVS and hold-buffer area (r09).
 - Hand-off views: `make views` built the GDS, LEF abstract, Liberty models
   (func at ss, tt, ff; shift at ss, ff), netlist, SPEF, integration SDCs
   and routed skew schedule from r08's final database, and each view check
-  passed and failed on its bad view.
+  passed and failed on its bad view. r09's views were being built when
+  these records landed.
 - The own clock checks read sign-off's extraction of each corner and fail
   on a SPEF that leaves nets with loads unannotated; r07's figures, first
   taken from a SPEF written before 268 clock nets were renamed, were
@@ -190,18 +193,17 @@ Closed:
 
 Open, and why:
 
-- Slew and capacitance (r08: 27 and 2 pins): the ECO's repair_design sized
-  its new buffers on nets without parasitics (clkbuf_1), and repairs before
-  its route only; the SRAM dout nets grew again in that route.
-- Routing and DRC (r08: 1,340 met3 minimum-area shapes, 10 met1 errors):
-  they appear after the ECO's route, which its own router reported clean;
-  the cause is not yet found.
-- Insertion delay of hclk in func at ss (3.536 ns, r08): the register tree
-  is trimmed to match the core tree in shift, which leaves it 0.16 ns later
-  from hclk in func.
-- Two skew-schedule entries 0.004 and 0.015 ns beyond their 0.2 ns
-  tolerance at ss (r08).
-- The record of sign-off figures (`runs/signoff.csv`) holds r05's figures.
+- Electrical (r09: 2 pins of u_hist1). csb1's net carries 33 antenna
+  diodes, since each ECO round's antenna repair adds diodes to a net that
+  it routes again and the earlier ones stay; dout1[25] is 0.08 fF over
+  its limit, under it in the ECO's own extraction. Next: take a round's
+  diodes out before it routes, and buffer SRAM pins within a margin of
+  their limit; neither has been run.
+- The record of sign-off figures (`runs/signoff.csv`) holds r05's figures;
+  it is renewed once the electrical misses close.
+- r09 ran stage by stage, its ECO's second round by hand from the first
+  round's database; no clean `make signoff` has been run with the ECO as
+  it now stands.
 - The placed count is about twice the first estimate (see Sizing).
 - `make lvs` of the kit flow does not work as installed; LVS is left to
   `signoff`.
