@@ -908,7 +908,10 @@ placement parasitics only. On run r08's routed
 database, with sign-off's extraction at ss, the clk_core flops' mean was
 3.23 ns, their spread 0.48 ns and the latest clock pin 3.44 ns; the hclk
 tree's latest pin was 3.54 ns, since the register tree is trimmed to the
-core tree's arrival from tclk.
+core tree's arrival from tclk. On run r09's, with the register tree's lead
+and the ECO's routed trim, the clk_core flops' spread was 0.40 ns, the
+latest clk_core pin 3.36 ns, the latest hclk pin 3.35 ns and the latest
+tclk pin in shift 3.41 ns.
 
 In shift both trees run on tclk, so the skew limit covers both trees as one
 clock. Their mean arrivals from tclk must therefore match within 0.1 ns at
