@@ -6,13 +6,13 @@ Run r09 takes r08's placement through a new tree stage, the flow's routes
 and the new ECO stage to sign-off, in a checkout of its own, stage by
 stage: ``make route`` at commit 5512292 (the register tree's lead) on 8
 threads; ``make signoff`` at 2847607 on 6 threads, whose ECO stopped in
-its second round twice, each fix committed before the round ran again by
-hand (see ECO); and ``make signoff`` at 87bda83 on 12 threads for the
-final stage, sign-off and the own checks, after a net-naming fix applied
+its second round twice, each fix committed before the round ran again
+outside the stage chain (see ECO); and ``make signoff`` at 87bda83 on 12
+threads for the final stage, sign-off and the own checks, after a net-naming fix applied
 to the ECO's result (see Sign-off). A stage reruns when the hash of its
 inputs changes; no commit after 5512292 changed an input of placement,
-the tree stage or the routes, and the ECO's stamp was written again by
-hand for each commit that changed the ECO script, so that its result was
+the tree stage or the routes, and the ECO's stamp was written again
+for each commit that changed the ECO script, so that its result was
 kept.
 
 A clean run of ``make signoff`` (r10) was started at 2847607 beside it.
@@ -211,6 +211,6 @@ Still open
   buffering SRAM pins within a margin of their limit are the next steps;
   neither has been run.
 - The record of figures, renewed once these close.
-- r09 ran stage by stage, with its ECO's second round run by hand from
-  the trim round's database; the clean run of ``make signoff`` that the
+- r09 ran stage by stage, with its ECO's second round rerun, outside the
+  stage chain, from the trim round's database; the clean run of ``make signoff`` that the
   closure needs has not been made with the ECO as it now stands.

@@ -40,8 +40,8 @@ report, review or failing test behind it.
 Function and layout figures are from run r09 (`runs/r09.rst`), built
 stage by stage in a checkout of its own: placement as r08's, tree and
 routes at commit 5512292, the ECO's rounds at 2847607 to dfd78ab (its
-second round run by hand from the first round's database after each fix),
-and the final stage, whole sign-off run and the project's own checks at
+second round rerun from the first round's database after each fix, outside
+the stage chain), and the final stage, whole sign-off run and the project's own checks at
 87bda83, with sign-off's extraction of each corner (`make checks`,
 reports in `runs/r09/checks/`).
 
@@ -201,9 +201,9 @@ Open, and why:
   their limit; neither has been run.
 - The record of sign-off figures (`runs/signoff.csv`) holds r05's figures;
   it is renewed once the electrical misses close.
-- r09 ran stage by stage, its ECO's second round by hand from the first
-  round's database; no clean `make signoff` has been run with the ECO as
-  it now stands.
+- r09 ran stage by stage, its ECO's second round rerun from the first
+  round's database outside the stage chain; no clean `make signoff` has
+  been run with the ECO as it now stands.
 - The placed count is about twice the first estimate (see Sizing).
 - `make lvs` of the kit flow does not work as installed; LVS is left to
   `signoff`.
