@@ -131,9 +131,10 @@ You need these tools, as installed on the project's machines:
 
 `.ci/run` installs Icarus Verilog when it is missing and the Python
 packages into a virtual environment, and calls `make test`. From a fresh
-clone of commit d794e58 with an empty HOME, on 8 of the machine's 15 cores
-(`taskset`), it passed in 636 s (10 min 36 s; `make test` itself 627 s).
-Later commits changed only the README.
+clone of commit bdb6ad8 with an empty HOME, on 8 of the machine's 15 cores
+(`taskset`), it passed in 828 s (13 min 48 s; `make test` itself 818 s),
+while a sign-off run's view builds used other cores (d794e58: 636 s).
+Later commits changed only documents and run records.
 
 `build/` holds every result. Each flow stage reruns only when the hash of
 its inputs changes.
