@@ -200,84 +200,140 @@ if {$round eq "trim"} {
   eco_parasitics
 }
 
-# Buffer the SRAM outputs that miss a slew or capacitance limit
+# Buffer the SRAM pins within a margin of their limits
 # repair_design leaves them: on r08's routed database three u_hist1 dout1
 # pins stayed over their 27.56 fF limit, each driving a read-add-write flop
-# and an antenna diode about 115 um away, and two repair buffers on
-# u_hist2's outputs over 0.75 ns of slew at their inputs. A buffer beside
-# the pin, outside the macro, takes the net's loads.
-proc eco_buffer_macro_outputs {} {
-  set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
-  set text [sta::with_output_to_variable out {report_check_types -max_slew -max_capacitance -violators}]
-  set nets {}
-  foreach line [split $out \n] {
-    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)} $line -> pin]} {
+# and an antenna diode about 115 um away. Buffering only the pins over the
+# limit was not enough either, since the route and the antenna repair that
+# follow the repair add to each net: r09's repair round read u_hist1's
+# dout1[25] under its limit, and sign-off read 27.64 fF after the route.
+# So a pin at ::eco_macro_margin of its limit or more gets a buffer beside
+# it, outside the macro: an output's buffer takes the net's loads, an
+# input's buffer drives the pin alone. On the database of r09's trim round
+# that margin, 0.7, takes six outputs (the largest at 28.0 fF of net
+# capacitance) and three inputs (u_hist1's csb1 at 0.736 ns, u_taps' csb1
+# at 0.591 ns, u_kstate's wmask0[0] at 0.534 ns). The limits are the SRAM
+# Liberty's max_capacitance and the constraints' max transition.
+set ::eco_macro_margin 0.7
+proc eco_macro_limits {} {
+  set cap ""
+  foreach library $::env(SLOW_LIB_FILES) {
+    if {![string match *sky130_sram_* [file tail $library]]} {
       continue
     }
-    set slash [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
-    if {$inst eq "NULL"} {
-      continue
+    set file [open $library]
+    set text [read $file]
+    close $file
+    foreach {line value} [regexp -all -inline {max_capacitance\s*:\s*([0-9.eE+-]+)} $text] {
+      if {$cap eq "" || $value < $cap} {
+        set cap $value
+      }
     }
-    set net [[$inst findITerm [string range $pin [expr {$slash + 1}] end]] getNet]
-    if {$net ne "NULL"} {
-      dict set nets [$net getName] $net
+  }
+  set file [open $::env(GDC_SDC_FILE)]
+  set text [read $file]
+  close $file
+  if {$cap eq "" || ![regexp -line {^\s*set_max_transition\s+([0-9.]+)\s+\[current_design\]} $text -> slew]} {
+    puts "eco: no SRAM max_capacitance in SLOW_LIB_FILES or no max transition in $::env(GDC_SDC_FILE)"
+    exit 1
+  }
+  # Liberty capacitance is in pF here, STA's in farads
+  return [list [expr {$cap * 1e-12}] $slew]
+}
+
+proc eco_buffer_at {block master inst x y} {
+  set gap [expr {5 * [$block getDbUnitsPerMicron]}]
+  set macro [$inst getBBox]
+  set nearest ""
+  foreach {edge distance} [list bottom [expr {$y - [$macro yMin]}] top [expr {[$macro yMax] - $y}] \
+                             left [expr {$x - [$macro xMin]}] right [expr {[$macro xMax] - $x}]] {
+    if {$nearest eq "" || $distance < [lindex $nearest 1]} {
+      set nearest [list $edge $distance]
     }
+  }
+  switch [lindex $nearest 0] {
+    bottom { set y [expr {[$macro yMin] - $gap}] }
+    top { set y [expr {[$macro yMax] + $gap}] }
+    left { set x [expr {[$macro xMin] - $gap}] }
+    right { set x [expr {[$macro xMax] + $gap}] }
   }
   set count 0
-  dict for {name net} $nets {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq ""} {
-      continue
-    }
-    set macro [[$driver getInst] getBBox]
-    lassign [list [[$driver getBBox] xCenter] [[$driver getBBox] yCenter]] x y
-    set gap [expr {5 * [$block getDbUnitsPerMicron]}]
-    foreach {edge distance} [list bottom [expr {$y - [$macro yMin]}] top [expr {[$macro yMax] - $y}] \
-                               left [expr {$x - [$macro xMin]}] right [expr {[$macro xMax] - $x}]] {
-      if {![info exists nearest] || $distance < [lindex $nearest 1]} {
-        set nearest [list $edge $distance]
-      }
-    }
-    switch [lindex $nearest 0] {
-      bottom { set y [expr {[$macro yMin] - $gap}] }
-      top { set y [expr {[$macro yMax] + $gap}] }
-      left { set x [expr {[$macro xMin] - $gap}] }
-      right { set x [expr {[$macro xMax] + $gap}] }
-    }
-    unset nearest
-    set buffer_name eco_macro_buffer_$count
-    while {[$block findInst $buffer_name] ne "NULL"} {
-      incr count
-      set buffer_name eco_macro_buffer_$count
-    }
-    set buffer [odb::dbInst_create $block $master $buffer_name]
-    set output [odb::dbNet_create $block ${buffer_name}_net]
-    foreach iterm [$net getITerms] {
-      if {$iterm ne $driver} {
-        $iterm disconnect
-        $iterm connect $output
-      }
-    }
-    [$buffer findITerm A] connect $net
-    [$buffer findITerm X] connect $output
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    puts "eco: $buffer_name on [[$driver getInst] getName]/[[$driver getMTerm] getName] ($name)"
+  while {[$block findInst eco_macro_buffer_$count] ne "NULL" || [$block findNet eco_macro_buffer_${count}_net] ne "NULL"} {
     incr count
   }
-  puts "eco: $count SRAM outputs buffered"
+  set buffer [odb::dbInst_create $block $master eco_macro_buffer_$count]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffer
+}
+
+proc eco_buffer_macro_pins {} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
+  lassign [eco_macro_limits] cap_limit slew_limit
+  set scene [lindex [sta::scenes] 0]
+  set chosen {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      set name [[$iterm getMTerm] getName]
+      if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || [string match clk* $name]} {
+        continue
+      }
+      set pin [get_pins [$inst getName]/$name]
+      if {[$iterm isOutputSignal]} {
+        set value [sta::Net_capacitance [get_nets [$net getName]] $scene max]
+        set limit $cap_limit
+      } elseif {[$iterm isInputSignal]} {
+        # A tied input has no slew to speak of, and its tie cell stays at its edge
+        set driver [lsearch -inline -all -not -exact [lmap it [$net getITerms] {
+          expr {[$it isOutputSignal] ? [[[$it getInst] getMaster] getName] : ""}}] ""]
+        if {[llength $driver] != 1 || [string match *conb_1 [lindex $driver 0]]} {
+          continue
+        }
+        set value [get_property $pin slew_max]
+        set limit $slew_limit
+      } else {
+        continue
+      }
+      if {$value >= $::eco_macro_margin * $limit} {
+        lappend chosen [list $inst $iterm $net $value $limit]
+      }
+    }
+  }
+  foreach item $chosen {
+    lassign $item inst iterm net value limit
+    set box [$iterm getBBox]
+    set buffer [eco_buffer_at $block $master $inst [$box xCenter] [$box yCenter]]
+    set output [odb::dbNet_create $block [$buffer getName]_net]
+    if {[$iterm isOutputSignal]} {
+      # The buffer takes every load of the SRAM output
+      foreach load [$net getITerms] {
+        if {$load ne $iterm} {
+          $load disconnect
+          $load connect $output
+        }
+      }
+      [$buffer findITerm A] connect $net
+    } else {
+      # The buffer drives the SRAM input alone
+      $iterm disconnect
+      $iterm connect $output
+      [$buffer findITerm A] connect $net
+    }
+    [$buffer findITerm X] connect $output
+    puts [format "eco: %s on %s/%s (%s), %.4g of its limit %.4g" [$buffer getName] [$inst getName] \
+      [[$iterm getMTerm] getName] [$net getName] $value $limit]
+  }
+  puts "eco: [llength $chosen] SRAM pins buffered at [expr {round($::eco_macro_margin * 100)}]% of their limits or more"
 }
 
 # Repair on the extracted parasitics
 repair_design -slew_margin 10 -cap_margin 10
-eco_buffer_macro_outputs
+eco_buffer_macro_pins
 repair_timing -setup -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
@@ -354,6 +410,20 @@ if {$moved == 0 && [dict size $touched] == 0} {
     }
   }
   puts "eco: $torn nets torn up, [dict size $touched] of them with changed pins"
+  # Take the antenna diodes out before the route
+  # Each round repairs antennas on its own route; the diodes of the routes
+  # before stayed and piled up. r09's ECO left 33 on u_hist1's csb1 net, 22
+  # of them from its own two rounds, and sign-off read 0.785 ns of slew at
+  # the pin (limit 0.75 ns). The repair below places what the new route
+  # needs.
+  set diodes 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+      odb::dbInst_destroy $inst
+      incr diodes
+    }
+  }
+  puts "eco: $diodes antenna diodes taken out"
   set_routing_layers -signal met1-met4
   source $::env(GDC_ROOT)/flow/gdc/global_route_pre.tcl
   global_route -congestion_iterations 30 -congestion_report_file $report_dir/${round}_congestion.rpt -verbose
