@@ -214,6 +214,15 @@ if {$round eq "trim"} {
 # capacitance) and three inputs (u_hist1's csb1 at 0.736 ns, u_taps' csb1
 # at 0.591 ns, u_kstate's wmask0[0] at 0.534 ns). The limits are the SRAM
 # Liberty's max_capacitance and the constraints' max transition.
+#
+# The antenna diodes stay on every other net. Taken off every net before
+# the route, in a trial of the repair round on r09's first-round
+# database, the antenna repair found 768 violations on the new global
+# route instead of a few, placed 2,005 diodes and rerouted the nets that
+# got them. The detailed router then put the 1.9 mm trunk net
+# clock_core_trunk_50_net on met1 and met2 (3.5 kilohm against 1.0 on
+# met3 and met4), and the trial ended with 44 slew misses, up to 1.00 ns
+# at that net's leaf buffer.
 set ::eco_macro_margin 0.7
 proc eco_macro_limits {} {
   set cap ""
@@ -319,14 +328,25 @@ proc eco_buffer_macro_pins {} {
       }
       [$buffer findITerm A] connect $net
     } else {
-      # The buffer drives the SRAM input alone
+      # The buffer drives the SRAM input alone. The net's antenna diodes
+      # come off: they served the SRAM pin's small gate, which the buffer's
+      # input now stands for, and the antenna repair after the route gives
+      # the net what that gate needs.
+      set diodes 0
+      foreach load [$net getITerms] {
+        if {[[[$load getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+          odb::dbInst_destroy [$load getInst]
+          incr diodes
+        }
+      }
       $iterm disconnect
       $iterm connect $output
       [$buffer findITerm A] connect $net
     }
     [$buffer findITerm X] connect $output
-    puts [format "eco: %s on %s/%s (%s), %.4g of its limit %.4g" [$buffer getName] [$inst getName] \
-      [[$iterm getMTerm] getName] [$net getName] $value $limit]
+    puts [format "eco: %s on %s/%s (%s), %.4g of its limit %.4g%s" [$buffer getName] [$inst getName] \
+      [[$iterm getMTerm] getName] [$net getName] $value $limit \
+      [expr {[$iterm isOutputSignal] ? "" : ", $diodes antenna diodes taken off"}]]
   }
   puts "eco: [llength $chosen] SRAM pins buffered at [expr {round($::eco_macro_margin * 100)}]% of their limits or more"
 }
@@ -410,20 +430,6 @@ if {$moved == 0 && [dict size $touched] == 0} {
     }
   }
   puts "eco: $torn nets torn up, [dict size $touched] of them with changed pins"
-  # Take the antenna diodes out before the route
-  # Each round repairs antennas on its own route; the diodes of the routes
-  # before stayed and piled up. r09's ECO left 33 on u_hist1's csb1 net, 22
-  # of them from its own two rounds, and sign-off read 0.785 ns of slew at
-  # the pin (limit 0.75 ns). The repair below places what the new route
-  # needs.
-  set diodes 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
-      odb::dbInst_destroy $inst
-      incr diodes
-    }
-  }
-  puts "eco: $diodes antenna diodes taken out"
   set_routing_layers -signal met1-met4
   source $::env(GDC_ROOT)/flow/gdc/global_route_pre.tcl
   global_route -congestion_iterations 30 -congestion_report_file $report_dir/${round}_congestion.rpt -verbose
