@@ -276,6 +276,7 @@ proc eco_buffer_at {block master inst x y} {
   return $buffer
 }
 
+set ::eco_diode_nets {}
 proc eco_buffer_macro_pins {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster sky130_fd_sc_hd__buf_4]
@@ -329,24 +330,15 @@ proc eco_buffer_macro_pins {} {
       [$buffer findITerm A] connect $net
     } else {
       # The buffer drives the SRAM input alone. The net's antenna diodes
-      # come off: they served the SRAM pin's small gate, which the buffer's
-      # input now stands for, and the antenna repair after the route gives
-      # the net what that gate needs.
-      set diodes 0
-      foreach load [$net getITerms] {
-        if {[[[$load getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
-          odb::dbInst_destroy [$load getInst]
-          incr diodes
-        }
-      }
+      # come off once its wires are torn up (see the route below).
+      lappend ::eco_diode_nets [$net getName]
       $iterm disconnect
       $iterm connect $output
       [$buffer findITerm A] connect $net
     }
     [$buffer findITerm X] connect $output
-    puts [format "eco: %s on %s/%s (%s), %.4g of its limit %.4g%s" [$buffer getName] [$inst getName] \
-      [[$iterm getMTerm] getName] [$net getName] $value $limit \
-      [expr {[$iterm isOutputSignal] ? "" : ", $diodes antenna diodes taken off"}]]
+    puts [format "eco: %s on %s/%s (%s), %.4g of its limit %.4g" [$buffer getName] [$inst getName] \
+      [[$iterm getMTerm] getName] [$net getName] $value $limit]
   }
   puts "eco: [llength $chosen] SRAM pins buffered at [expr {round($::eco_macro_margin * 100)}]% of their limits or more"
 }
@@ -430,6 +422,25 @@ if {$moved == 0 && [dict size $touched] == 0} {
     }
   }
   puts "eco: $torn nets torn up, [dict size $touched] of them with changed pins"
+  # Take the antenna diodes off the nets of buffered SRAM inputs
+  # They served the SRAM pin's small gate, which the buffer's input now
+  # stands for; the antenna repair after the global route gives each net
+  # what that gate needs. They come off here, with the wires gone and no
+  # repair left in the session: taken off where the buffer is inserted,
+  # ahead of the timing repair and legalisation, the antenna repair later
+  # in the round stopped with a segmentation fault in its diode placement
+  # (RepairAntennas::setDiodeLoc, dbInst::getBBox), in r11's first round
+  # and in a trial on r09's first-round database.
+  set diodes 0
+  foreach name $::eco_diode_nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+      if {[[[$iterm getInst] getMaster] getName] eq "sky130_fd_sc_hd__diode_2"} {
+        odb::dbInst_destroy [$iterm getInst]
+        incr diodes
+      }
+    }
+  }
+  puts "eco: $diodes antenna diodes taken off [llength $::eco_diode_nets] nets of buffered SRAM inputs"
   set_routing_layers -signal met1-met4
   source $::env(GDC_ROOT)/flow/gdc/global_route_pre.tcl
   global_route -congestion_iterations 30 -congestion_report_file $report_dir/${round}_congestion.rpt -verbose
