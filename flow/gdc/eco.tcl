@@ -427,10 +427,14 @@ if {$moved == 0 && [dict size $touched] == 0} {
   # stands for; the antenna repair after the global route gives each net
   # what that gate needs. They come off here, with the wires gone and no
   # repair left in the session: taken off where the buffer is inserted,
-  # ahead of the timing repair and legalisation, the antenna repair later
-  # in the round stopped with a segmentation fault in its diode placement
-  # (RepairAntennas::setDiodeLoc, dbInst::getBBox), in r11's first round
-  # and in a trial on r09's first-round database.
+  # The antenna repair names its diodes ANTENNA_ and a count that starts
+  # from the number of diodes in the design, so that with some taken out
+  # its first new name is one that a remaining diode still bears: the
+  # instance is not made, and the repair stopped with a segmentation fault
+  # in its diode placement (RepairAntennas::setDiodeLoc, dbInst::getBBox),
+  # in r11's first round and twice in trials on r09's first-round
+  # database. A trial that took out every diode ran on. So the remaining
+  # diodes are renamed for the round.
   set diodes 0
   foreach name $::eco_diode_nets {
     foreach iterm [[$block findNet $name] getITerms] {
@@ -440,7 +444,19 @@ if {$moved == 0 && [dict size $touched] == 0} {
       }
     }
   }
-  puts "eco: $diodes antenna diodes taken off [llength $::eco_diode_nets] nets of buffered SRAM inputs"
+  set renamed 0
+  if {$diodes > 0} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2" && [regexp {^ANTENNA_[0-9]+$} [$inst getName]]} {
+        while {[$block findInst eco_${round}_diode_$renamed] ne "NULL"} {
+          incr renamed
+        }
+        $inst rename eco_${round}_diode_$renamed
+        incr renamed
+      }
+    }
+  }
+  puts "eco: $diodes antenna diodes taken off [llength $::eco_diode_nets] nets of buffered SRAM inputs, $renamed diodes renamed"
   set_routing_layers -signal met1-met4
   source $::env(GDC_ROOT)/flow/gdc/global_route_pre.tcl
   global_route -congestion_iterations 30 -congestion_report_file $report_dir/${round}_congestion.rpt -verbose
