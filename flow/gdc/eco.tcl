@@ -344,9 +344,19 @@ proc eco_buffer_macro_pins {} {
 }
 
 # Repair on the extracted parasitics
-repair_design -slew_margin 10 -cap_margin 10
+# The route that follows is not the one that the repair sees. From the
+# same database, r09's repair round and two trials of it read a u_engine
+# tap-stage net at 0.568 ns before the route and 0.79 ns after, and the
+# worst setup slack at +0.010, -0.039 and -0.057 ns; r11's rounds left 46
+# slew misses and -0.022 ns. With a 25% slew margin in place of 10%, a
+# trial of the repair round on r09's first-round database left no slew or
+# capacitance miss (388 nets repaired, 83 buffers, 275 resized cells); the
+# setup margin of 0.05 ns did not hold, since repair_timing moved one cell
+# and the route then read -0.057 ns, on the broadcast of u_code's
+# reference bit to lane 2's correlator.
+repair_design -slew_margin 25 -cap_margin 15
 eco_buffer_macro_pins
-repair_timing -setup -skip_pin_swap -repair_tns 100
+repair_timing -setup -setup_margin 0.05 -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 # Legalise only the new and resized cells
