@@ -18,12 +18,15 @@ stage; its figures are sign-off's, and its DRC count is sign-off's deck
 (1,340 met3 minimum-area shapes and 10 met1 errors after the ECO's route).
 r09 is r08's placement with the register tree's lead and the ECO in rounds;
 its setup slack and cell area are sign-off's, its hold the ECO's report
-round at ff, and its DRC count sign-off's deck (none).
+round at ff, and its DRC count sign-off's deck (none). r11 is a run of
+``make signoff`` whose ECO was restarted three times on fixes (see its
+record); its setup, hold and cell area are sign-off's, its DRC count
+sign-off's deck (none).
 
 Area is the standard-cell area at the stage reached, without macros, tap,
 fill or decap cells: r02 and r03 from the floorplan check of the placed
 database, r04 from the flow's design area after the tree less the tap
-cells, r05, r06 and r09 from sign-off's cell_area_um2. r01 has only its synthesised
+cells, r05, r06, r09 and r11 from sign-off's cell_area_um2. r01 has only its synthesised
 area, marked (s).
 
 =====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========  ===========
@@ -38,4 +41,5 @@ r06    76e43d9      GDS        4         -1.183     -4.031      +0.062    0     
 r07    3d225ae      GDS        4         -0.983     -7.407      +0.089    0      0              82,980      956,708
 r08    ba0fa11      GDS        4         +0.015     0.000       +0.127    0      1,350          83,678      960,910
 r09    87bda83      GDS        4         +0.010     0.000       +0.140    0      0              83,928      961,490
+r11    e3df884      GDS        4         -0.022     -0.022      +0.138    0      0              83,927      961,850
 =====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========  ===========

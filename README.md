@@ -14,18 +14,21 @@ The block is flat, in sky130hd, at 75 MHz (clk_core, 13.333 ns) at
 ss_100C_1v60, with six kit SRAM macros, three clocks (clk_core, hclk,
 tclk) and two modes (func, shift).
 
-![Layout of run r09](runs/r09/layout_small.png)
+![Layout of run r11](runs/r11/layout_small.png)
 
-The block is not signed off. Run r09 (`runs/r09.rst`) takes the frozen RTL
-at full size from r08's placement to GDS, with the register tree trimmed
-ahead of the core tree, and the ECO stage in rounds on parasitics
-extracted in sessions of their own. Its whole `signoff run`, in both
-modes at ss, tt and ff, gives SIGNOFF FAIL with 26 checks passed
-(`runs/r09/signoff_run.txt`). Setup and hold, clocks, antennas, routing
-rules, DRC, LVS, IR drop and power pass, and so does every one of the
-project's own checks. Still failing: 2 electrical pins of u_hist1 (csb1 at
-0.785 ns of slew, dout1[25] at 27.64 fF), and the record of figures,
-which waits for them. Each open item is in `signoff/pending` with its
+The block is not signed off. Run r11 (`runs/r11.rst`) is a `make signoff`
+from a clean checkout, with the ECO stage buffering SRAM pins within a
+margin of their limits; its ECO was restarted three times on fixes, and
+its stages before the ECO were kept (see its record). Its whole `signoff
+run`, in both modes at ss, tt and ff, gives SIGNOFF FAIL with 27 checks
+passed (`runs/r11/signoff_run.txt`). Hold, clocks, antennas, routing
+rules, DRC, LVS, IR drop and power pass, and r09's two SRAM pin misses are
+gone. Still failing: setup by 0.022 ns at one endpoint, 46 pins over the
+slew limit, insertion delay and one schedule entry, all but 6 of the slew
+pins on one 1.9 mm clock trunk wire to u_kstate's clk1 that the ECO's
+last route put half on met1 and met2; and the record of figures. Run r09
+(`runs/r09.rst`) had met setup, insertion and the schedule, with 2 slew
+and capacitance pins open. Each open item is in `signoff/pending` with its
 figure and cause. Release 1.0 has not been made (see Release).
 
 ## RTL freeze
@@ -37,39 +40,37 @@ report, review or failing test behind it.
 
 ## Targets and results
 
-Function and layout figures are from run r09 (`runs/r09.rst`), built
-stage by stage in a checkout of its own: placement as r08's, tree and
-routes at commit 5512292, the ECO's rounds at 2847607 to dfd78ab (its
-second round rerun from the first round's database after each fix, outside
-the stage chain), and the final stage, whole sign-off run and the project's own checks at
-87bda83, with sign-off's extraction of each corner (`make checks`,
-reports in `runs/r09/checks/`).
+Function and layout figures are from run r11 (`runs/r11.rst`), at commit
+e3df884 for the ECO, final stage, whole sign-off run and the project's own
+checks, with sign-off's extraction of each corner (`make checks`, reports
+in `runs/r11/checks/`); its synthesis, placement, tree and routes ran at
+5c9ec38, whose stage inputs are the same.
 
-| Target | Requirement | Measured (r09) | Where | State |
+| Target | Requirement | Measured (r11) | Where | State |
 |---|---|---|---|---|
 | Throughput | 4 complex samples per clk_core cycle | 4.0 (`FIGURE samples_per_cycle`, workload run) | signoff bench | met |
 | Bench | every run passes on RTL | 17 of 17 items | signoff bench | met |
 | Coverage | 90% lines and branches | 98.2% lines, 97.6% branches | signoff coverage | met |
 | Mutants | 85% of 30, 70% of 20 control | 100% of 30, 100% of 20 control | signoff mutants | met |
-| Setup | 0 ns, both modes, ss, tt, ff | +0.010 ns worst (func, ss) | signoff slack | met |
-| Hold | 0 ns, both modes, ss, tt, ff | +0.140 ns worst at ff (the ECO's report round) | signoff slack | met |
-| Electrical | 0.75 ns slew, Liberty capacitance | 1 pin over 0.75 ns at ss (u_hist1/u_macro/csb1, 0.785 ns, 33 antenna diodes on its net) and 1 SRAM dout pin at 27.64 fF (limit 27.56 fF) | signoff electrical | missed |
+| Setup | 0 ns, both modes, ss, tt, ff | -0.022 ns at 1 of 20,665 endpoints (func, ss; u_code's reference bit to lane 2's correlator); r09: +0.010 ns | signoff slack | missed |
+| Hold | 0 ns, both modes, ss, tt, ff | +0.138 ns worst | signoff slack | met |
+| Electrical | 0.75 ns slew, Liberty capacitance | 46 pins over 0.75 ns at ss: 40 on the clock trunk wire to u_kstate's clk1 leaf (0.826 ns), 6 on u_engine nets (0.80 ns); no capacitance miss | signoff electrical | missed |
 | Clocks | clock-pin slew 150 ps at tt, port-register skew 0.5 ns func, 1.2 ns shift | all 13 items pass | signoff clocks | met |
 | Utilization at the floorplan | 48% (synthesised cells plus macros over core) | 48.00% | `make check-utilization` | met |
 | Die area | at most 4,863,000 um2 | 4,862,764 um2 | signoff goals | met |
-| Placed instances | about 39,000 (estimate) | 83,928 routed (N_TAPS = 4) | flow report | see Sizing |
-| Scan chains | 8, within 10%, lockup latch, no chain ending on a synchroniser's first stage, heads near scan_in, tails near scan_out | 8 chains of 1,146 to 1,147 flops; one lockup latch; heads 338 to 351 um from scan_in, tails 180 to 235 um from the north window; flush passes on r09's final netlist and fails on a broken chain | `make scan-flush`, `make check-scan_balance` | met |
-| Clock muxes | side by side at the core centre | at the core centre | r09 | met |
-| Insertion delay | at most 3.5 ns, both modes, every corner | tclk 3.412 ns shift, clk_core 3.355 ns and hclk 3.351 ns func at ss; under 1.9 ns at tt and ff | `make check-clock_tree` | met |
-| Skew among unscheduled flops | at most 0.6 ns | 0.395 ns ss, 0.249 ns tt, 0.175 ns ff | `make check-clock_tree` | met |
-| Skew schedule | offsets within 2.0 ns, routed within 200 ps | all 21 entries within 0.128 ns at ss, tt and ff | `make check-skew_schedule` | met |
-| Hold buffers | under 8% of cell area | 0.31% | `make check-hold_buffers` | met |
-| Global route | no overflow | 0 | r09 | met |
+| Placed instances | about 39,000 (estimate) | 83,927 routed (N_TAPS = 4) | flow report | see Sizing |
+| Scan chains | 8, within 10%, lockup latch, no chain ending on a synchroniser's first stage, heads near scan_in, tails near scan_out | 8 chains of 1,146 to 1,147 flops; one lockup latch; heads 338 to 351 um from scan_in, tails 180 to 235 um from the north window (the floorplan check of r09's placement, which r11 shares); flush passes on r11's final netlist and fails on a broken chain | `make scan-flush`, `make check-scan_balance` | met |
+| Clock muxes | side by side at the core centre | at the core centre | r11 | met |
+| Insertion delay | at most 3.5 ns, both modes, every corner | at u_kstate/u_macro/clk1: tclk 3.578 ns shift, clk_core 3.524 ns func at ss; hclk 3.349 ns; under 2.0 ns at tt and ff; r09: 3.412 ns | `make check-clock_tree` | missed |
+| Skew among unscheduled flops | at most 0.6 ns | 0.385 ns ss, 0.261 ns tt, 0.185 ns ff | `make check-clock_tree` | met |
+| Skew schedule | offsets within 2.0 ns, routed within 200 ps | kstate_clk1 +0.332 ns at ss; the other 20 entries within 0.174 ns; r09: all within 0.128 ns | `make check-skew_schedule` | missed |
+| Hold buffers | under 8% of cell area | 0.34% | `make check-hold_buffers` | met |
+| Global route | no overflow | 0 | r11 | met |
 | Detailed route | clean | every routing rule passes in sign-off's check | signoff routing | met |
 | Antennas | none | none | signoff antenna | met |
 | DRC and LVS | clean | both clean | signoff drc, lvs | met |
-| Static IR drop | 3% per rail, 10 mW per SRAM | passes in r09; figure of r08: 0.387% (6.97 mV), fed at the 146 met5 strap ends of each rail (typical SRAM views: estimate) | signoff ir | met |
-| Power | (reported) | passes in r09; figure of r08: 172.1 mW, SRAMs at 10 mW each (estimate) | signoff power | \- |
+| Static IR drop | 3% per rail, 10 mW per SRAM | 0.387% (6.97 mV), fed at the 146 met5 strap ends of each rail (typical SRAM views: estimate) | signoff ir | met |
+| Power | (reported) | 172.2 mW, SRAMs at 10 mW each (estimate) | signoff power | \- |
 | Four-state reset | no control output unknown after reset | passes on the synthesised and final netlists; fails on its bad input | `make four-state` | met |
 
 ## Sizing and outline
@@ -168,18 +169,23 @@ Closed:
   core (chosen by a global route of both, `runs/floorplan_study.rst`), local
   ties for constant SRAM inputs. Global route with no overflow and LVS clean
   (r06 to r09).
-- Setup and hold in both modes at every corner (r08, r09).
+- Hold in both modes at every corner (r08 to r11); setup too in r08 and r09
+  (r11 missed it by 0.022 ns, below).
 - Clock trees built by script: insertion delay under 3.5 ns for every
   clock in both modes at every corner, skew under 0.6 ns, the skew
   schedule within 0.2 ns at ss, tt and ff after routing, clock-pin slew
-  and port-register skew within sign-off's limits (r09).
-- Routing rules and DRC clean after the ECO (r09): the ECO no longer
+  and port-register skew within sign-off's limits (r09; in r11 the
+  clocks check and skew pass, insertion and one schedule entry miss,
+  below).
+- Routing rules and DRC clean after the ECO (r09, r11): the ECO no longer
   writes a database after an extraction in its own session, which had
   dropped the router's min-area patches in r08.
 - Scan: eight chains within one flop of each other, one lockup latch, heads
-  beside scan_in and tails near the north window. The flush passes on r09's
+  beside scan_in and tails near the north window. The flush passes on r11's
   final netlist and fails on its bad input.
-- Antennas, IR drop, LVS and hold-buffer area (r09).
+- Antennas, IR drop, LVS and hold-buffer area (r09, r11).
+- The SRAM pins: no SRAM pin misses a slew or capacitance limit in r11;
+  the ECO buffers each pin at 70% of its limit or more.
 - Hand-off views: `make views` built the GDS, LEF abstract, Liberty models
   (func at ss, tt, ff; shift at ss, ff), netlist, SPEF, integration SDCs
   and routed skew schedule from r08's final database, and each view check
@@ -194,17 +200,27 @@ Closed:
 
 Open, and why:
 
-- Electrical (r09: 2 pins of u_hist1). csb1's net carries 33 antenna
-  diodes, since each ECO round's antenna repair adds diodes to a net that
-  it routes again and the earlier ones stay; dout1[25] is 0.08 fF over
-  its limit, under it in the ECO's own extraction. Next: take a round's
-  diodes out before it routes, and buffer SRAM pins within a margin of
-  their limit; neither has been run.
+- The macro clock trunks (r11: 40 of the 46 slew pins, insertion delay
+  3.578 ns and kstate_clk1 +0.332 ns, all at u_kstate's clk1). Each SRAM
+  clock pin's branch ends in a wire of up to 1.9 mm with no repeater,
+  from a buffer on the ring round the core centre to the leaf at the
+  pin; the ECO routes every net again, and its antenna repair's reroutes
+  can leave such a wire on met1 and met2, which r09's flow route and r11's
+  last ECO route did. Next: a repeater every few hundred microns on each
+  macro trunk, in the tree script; not yet built.
+- The route after the ECO's repair moves a long net's slew by up to 40%
+  and the worst setup slack by about 0.05 ns (r11: 6 u_engine slew pins at
+  0.80 ns, setup -0.022 ns on u_code's reference bit broadcast to lane 2).
+  84e18b7 widens the repair's margins (25% slew); a trial of one round on
+  r09's database left no slew miss but -0.057 ns of setup on the same
+  path. Candidates for that path: an earlier clock for the reference-bit
+  register in the skew schedule, or a copy of it per lane (an RTL change
+  that r11's report would stand behind); neither has been tried.
 - The record of sign-off figures (`runs/signoff.csv`) holds r05's figures;
-  it is renewed once the electrical misses close.
-- r09 ran stage by stage, its ECO's second round rerun from the first
-  round's database outside the stage chain; no clean `make signoff` has
-  been run with the ECO as it now stands.
+  it is renewed once the misses close.
+- r11's ECO was restarted three times on fixes in the same checkout, its
+  earlier stages kept; with 84e18b7 and the tree change to come, no run of
+  `make signoff` has been made at the current commit.
 - The placed count is about twice the first estimate (see Sizing).
 - `make lvs` of the kit flow does not work as installed; LVS is left to
   `signoff`.
