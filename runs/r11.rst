@@ -110,7 +110,7 @@ after repair       -0.022     +0.138    46          0            111
 The trim round buffered nine SRAM pins (u_hist1's csb1, whose net lost
 its 11 diodes, and eight dout pins) and placed 579 diodes in its antenna
 repairs; the repair round six more pins (among them u_hist1's din0[9],
-u_kstate's wmask0[0] and u_taps' csb1) and 248 diodes. Both routes ended
+u_kstate's wmask0[0] and u_taps' csb1) and 249 diodes. Both routes ended
 with no violation and no antenna net.
 
 The repair round's route left 46 slew misses in the ECO's extraction:
