@@ -40,12 +40,12 @@ Pins
 
 The pins are placed by the flow inside the windows given in the
 specification (Floorplan, Pins). Their exact positions can move from one
-run to the next, so take them from the LEF of the hand-off set. In run r08
-(its hand-off LEF, the same spans as r06's) they lay as below, with y and x
+run to the next, so take them from the LEF of the hand-off set. In run r11
+(its hand-off LEF, the same spans as r06's and r08's) they lay as below, with y and x
 from the die's lower left corner.
 
 =====  ======  =====================================  ===========================
-Edge   Layer   Ports                                  Span in run r08
+Edge   Layer   Ports                                  Span in run r11
 =====  ======  =====================================  ===========================
 West   met3    adc_iq[31:0], adc_valid, pilot_out,    y = 983.62 to 1,029.86 um
                clk_core                               (clk_core at 1,018.98 um)
@@ -151,7 +151,7 @@ edge. Chain 0 starts on the register tree and passes one lockup latch; the
 other chains are on the core tree. Shift length is the number of flops in
 the longest chain. The final run's chain lengths are in
 ``build/gdc/reports/scan_chains_measured.txt``, written by
-``make scan-flush``. In run r08 the chains held 1,146 to 1,147 flops.
+``make scan-flush``. In run r11 the chains held 1,146 to 1,147 flops.
 
 Drive the test ports in this order (the specification, Scan, gives each
 step's reason):
@@ -173,7 +173,7 @@ Power
 
 The block's VDD and VSS pins are its met5 straps, which run across the full
 width of the block at a 27.2 um pitch and end on the west and east die
-edges. Join the chip grid to the strap ends on both edges. In run r08 each
+edges. Join the chip grid to the strap ends on both edges. In run r11 each
 rail had 73 straps, so 146 ends, and these are the feed points of the
 sign-off drop check.
 
@@ -183,7 +183,7 @@ chip grid's own drop up to the strap ends adds to it and must be budgeted at
 the chip. The figure assumes each SRAM at 10 mW and the cells at the power of
 the testbench's workload run. The final run's figure is ir_drop_pct among
 the figures of the sign-off report (``build/signoff/gdc/report.json``). Run
-r08 measured 0.387% (6.97 mV) on the worse rail, an estimate (see Estimates). If
+r11 measured 0.387% (6.97 mV) on the worse rail, an estimate (see Estimates). If
 the chip feeds fewer strap ends, the block's drop is larger than its figure.
 
 Estimates
@@ -202,8 +202,8 @@ that passes through an SRAM is therefore an estimate:
 What was run
 ============
 
-The figures in this document come from run r08, and its pins from the LEF
-that ``make views`` wrote from r08's final database. r08 is not signed off:
+The figures in this document come from run r11, and its pins from the LEF
+that ``make views`` wrote from r11's final database. r11 is not signed off:
 its open items are listed in the README and in ``signoff/pending``.
 ``make signoff`` builds the block from a clean checkout to GDS. It then runs
 the sign-off command on the final database in both modes at ss, tt and ff,

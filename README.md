@@ -132,10 +132,11 @@ You need these tools, as installed on the project's machines:
 
 `.ci/run` installs Icarus Verilog when it is missing and the Python
 packages into a virtual environment, and calls `make test`. From a fresh
-clone of commit bdb6ad8 with an empty HOME, on 8 of the machine's 15 cores
-(`taskset`), it passed in 828 s (13 min 48 s; `make test` itself 818 s),
-while a sign-off run's view builds used other cores (d794e58: 636 s).
-Later commits changed only documents and run records.
+clone of commit e3df884 with an empty HOME, on 7 of the machine's 15 cores
+(`taskset`), it passed in 739 s (12 min 19 s; `make test` itself 731 s),
+while r11's view builds used other cores (bdb6ad8 on 8 cores: 828 s).
+Later commits changed the ECO script, which `make test` does not run, and
+documents and run records.
 
 `build/` holds every result. Each flow stage reruns only when the hash of
 its inputs changes.
@@ -188,9 +189,8 @@ Closed:
   the ECO buffers each pin at 70% of its limit or more.
 - Hand-off views: `make views` built the GDS, LEF abstract, Liberty models
   (func at ss, tt, ff; shift at ss, ff), netlist, SPEF, integration SDCs
-  and routed skew schedule from r08's final database, and each view check
-  passed and failed on its bad view. r09's views were being built when
-  these records landed.
+  and routed skew schedule from r11's final database, and each view check
+  passed and failed on its bad view.
 - The own clock checks read sign-off's extraction of each corner and fail
   on a SPEF that leaves nets with loads unannotated; r07's figures, first
   taken from a SPEF written before 268 clock nets were renamed, were
