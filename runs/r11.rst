@@ -186,6 +186,10 @@ shift at ss (limit 3.5 ns), and kstate_clk1 at +0.332 ns from its ss
 column (tolerance 0.2 ns); every other schedule entry is within 0.174 ns.
 83,927 cells are placed (taps, fill and decap excluded).
 
+``make views`` built the hand-off set from r11's final database, and each
+view check passed and failed on its bad view; the four-state check passed
+on the synthesised and final netlists and failed on its bad input.
+
 Still open
 ==========
 
