@@ -1,6 +1,6 @@
-==========================================================
+===========================================================
 Run r11: SRAM pins buffered within a margin of their limits
-==========================================================
+===========================================================
 
 Run r11 is a run of ``make signoff`` on 8 threads in a checkout of its
 own, started clean at commit 5c9ec38. Its ECO stopped three times in its
@@ -31,12 +31,12 @@ round:
 On the database of r09's trim round, the margin takes nine pins: u_hist1's
 dout1[21], [25], [28], [29], [30], u_taps' dout0[4], u_hist1's and u_taps'
 csb1 and u_kstate's wmask0[0]. u_hist1's csb1 net loses its 33 diodes, and
-the pin's slew falls from 0.736 to 0.084 ns in that session.
+the pin's slew falls from 0.736 to 0.084 ns in that OpenROAD session.
 
 ECO trials on r09's trim-round database
 =======================================
 
-Both trials ran the repair round, its extraction and the report round on
+Each trial ran the repair round, its extraction and the report round on
 r09's ``trim.odb``, through a make file outside the repository that calls
 the Makefile's own round definitions, on 6 threads.
 
