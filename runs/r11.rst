@@ -59,9 +59,9 @@ the Makefile's own round definitions, on 6 threads.
    placement (``RepairAntennas::setDiodeLoc``, ``dbInst::getBBox``);
    r11's first round stopped the same way.
 3. At 794b4a7, the same diodes taken off after the tear-up instead: the
-   same fault. The repair names a new diode ANTENNA_ and a count that
+   same fault. The repair names a new diode ``ANTENNA_`` and a count that
    starts from the number of diodes in the design; trial 1 had left none,
-   but here 2,572 remained, named up to ANTENNA_2605, so that its first
+   but here 2,572 remained, named up to ``ANTENNA_2605``, so that its first
    new name was taken, the instance was not made, and the placement read
    a null instance. At e3df884 the remaining diodes are renamed for the
    round once any is taken off.
