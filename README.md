@@ -128,11 +128,9 @@ You need these tools, as installed on the project's machines:
 
 `.ci/run` installs Icarus Verilog when it is missing and the Python
 packages into a virtual environment, and calls `make test`. From a fresh
-clone of commit b34cd86 with an empty HOME, on 7 of the machine's 15 cores
-(`taskset`), it passed in 744 s (12 min 24 s; `make test` itself 736 s),
-while r12's ECO used other cores. Later commits changed the ECO script,
-which `make test` does not run, `signoff/pending`, `runs/signoff.csv`,
-documents and run records.
+clone of commit 0c33063 with an empty HOME, on 7 of the machine's 15 cores
+(`taskset`), it passed in 819 s (13 min 39 s; `make test` itself 810 s),
+while a flow run's placement used other cores.
 
 `build/` holds every result. Each flow stage reruns only when the hash of
 its inputs changes.
@@ -204,8 +202,9 @@ Open, and why:
   schedule's groups and the register tree. 7e0fd48 makes the ECO's trim
   take such a branch's delay cells out; in a trial of that round on a
   routed database of r12's inputs the branch ended 0.044 ns early. A
-  whole ECO, sign-off and own checks with it have not run yet. It stands
-  in `signoff/pending` as the project's own row.
+  whole ECO, sign-off and own checks with it have not run yet. Its row
+  is out of `signoff/pending` for run r13, which runs the ECO with the
+  fix from a clean checkout; it comes back if r13's check misses.
 - No `make signoff` has run at the current commit from a clean checkout;
   r12's stages ran at 3d3244e and its sign-off at 1bf58fe.
 - The placed count is about twice the first estimate (see Sizing).
