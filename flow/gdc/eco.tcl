@@ -155,6 +155,15 @@ set ::eco_trim_branches {^(hist[0-3]_clk[01]|taps_clk[01]|kstate_clk[01]|eq[0-3]
 # trimmed to -0.044 ns; no other branch was over the limit. u_code's
 # reference bit, a schedule group since r12, is trimmed with the others.
 set ::eco_late_limit 0.15
+# A delay cell added by the trim must not leave its branch more than
+# 0.05 ns late; the branch then stays early. A delay cell adds at least
+# 0.19 ns at ss, and in r13 one took table_read_data_45 from -0.111 to
+# +0.080 ns. After the repair round its u_kstate read-data flops were
+# +0.175 ns from the core tree's mean (+0.202 ns the latest, over the
+# schedule's 0.2 ns) and 3.503 ns from tclk in shift at ss, over the
+# 3.5 ns insertion limit. Early arrivals stay within the schedule's
+# tolerance and cost no insertion delay.
+set ::eco_trim_late_limit 0.05
 proc eco_trim {} {
   set block [ord::get_db_block]
   set branches [clock_branches_load]
@@ -215,6 +224,7 @@ proc eco_trim {} {
 if {$round eq "trim"} {
   source $::env(GDC_ROOT)/flow/lib/clock_trim.tcl
   set ::clock_trim_parasitics present
+  set ::clock_trim_late_limit $::eco_trim_late_limit
   # A resized clock cell keeps its wires and so its extracted parasitics,
   # which the placement estimate in clock_estimate_nets would replace.
   proc clock_estimate_nets {inst} {}

@@ -13,6 +13,8 @@ set ::clock_trim_masters {
 # gave 1.2 ns of slew in run r06's tree.
 set ::clock_trim_strong {sky130_fd_sc_hd__clkbuf_16}
 set ::clock_trim_tolerance 0.03
+# Latest error that an added delay cell may leave, in ns; empty for none
+set ::clock_trim_late_limit ""
 # Parasitics that clock_trim times on: "placement" estimates them again at
 # each call; "present" keeps those loaded, such as an ECO's extracted SPEF.
 set ::clock_trim_parasitics placement
@@ -400,7 +402,8 @@ proc clock_trim {{reference ""}} {
       set error [clock_walk [$block findInst [lindex $cells 1]] $masters $pins $mux $target $error]
 
       # Keep the branch early rather than late when no delay cell fits
-      if {abs($error) >= abs($previous)} {
+      set late [expr {$::clock_trim_late_limit ne "" && $error > $::clock_trim_late_limit}]
+      if {abs($error) >= abs($previous) || $late} {
         clock_remove_delay $delay
         incr added -1
         set cells [lrange $cells 1 end]
