@@ -23,13 +23,15 @@ round at ff, and its DRC count sign-off's deck (none). r11 is a run of
 record); its setup, hold and cell area are sign-off's, its DRC count
 sign-off's deck (none). r12 is a clean ``make signoff`` at 3d3244e whose
 sign-off and own checks ran at 1bf58fe (same stage inputs; see its
-record); its figures are sign-off's, which gave SIGNOFF PASS.
+record); its figures are sign-off's, which gave SIGNOFF PASS. r13 is one
+clean ``make signoff`` at 94272e2; its figures are sign-off's, which gave
+SIGNOFF PASS, while two of the project's own checks missed by 2 and 3 ps.
 
 Area is the standard-cell area at the stage reached, without macros, tap,
 fill or decap cells: r02 and r03 from the floorplan check of the placed
 database, r04 from the flow's design area after the tree less the tap
-cells, r05, r06, r09, r11 and r12 from sign-off's cell_area_um2. r01 has only its synthesised
-area, marked (s).
+cells, r05, r06, r09, r11, r12 and r13 from sign-off's cell_area_um2. r01
+has only its synthesised area, marked (s).
 
 =====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========  ===========
 Run    Commit       Stage      N_TAPS    WNS        TNS         Hold      Ovfl   DRC           Cells        Area (um2)
@@ -45,4 +47,5 @@ r08    ba0fa11      GDS        4         +0.015     0.000       +0.127    0     
 r09    87bda83      GDS        4         +0.010     0.000       +0.140    0      0              83,928      961,490
 r11    e3df884      GDS        4         -0.022     -0.022      +0.138    0      0              83,927      961,850
 r12    3d3244e      GDS        4         +0.242     0.000       +0.128    0      0              83,785      962,927
+r13    94272e2      GDS        4         +0.089     0.000       +0.136    0      0              83,796      962,846
 =====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========  ===========
