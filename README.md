@@ -14,19 +14,19 @@ The block is flat, in sky130hd, at 75 MHz (clk_core, 13.333 ns) at
 ss_100C_1v60, with six kit SRAM macros, three clocks (clk_core, hclk,
 tclk) and two modes (func, shift).
 
-![Layout of run r12](runs/r12/layout_small.png)
+![Layout of run r13](runs/r13/layout_small.png)
 
-Run r12 (`runs/r12.rst`) passes the sign-off command: its whole `signoff
-run`, in both modes at ss, tt and ff, gives SIGNOFF PASS with 29 checks
-passed and none open (`runs/r12/signoff_run.txt`). The block is not
-released, because one of the project's own checks misses: the insertion
-delay in shift at ss is 3.543 ns against 3.5 ns, on the 39 flops of one
-clock branch whose tree-stage delay cell made it 0.22 ns late after
-routing. The ECO's fix for it (7e0fd48) is committed and has run in a
-trial of its trim round only. r12's stages ran at 3d3244e from a clean
-checkout; its sign-off and own checks ran at 1bf58fe, which changed no
-stage input (see its record). Release 1.0 has not been made (see
-Release).
+The block is not signed off. Run r13 (`runs/r13.rst`), one clean `make
+signoff` of 94272e2, passes the sign-off command: its whole `signoff run`,
+in both modes at ss, tt and ff, gives SIGNOFF PASS with 30 checks passed
+and none open (`runs/r13/signoff_run.txt`). Two of the project's own
+checks miss, both on the 32 read-data flops of u_kstate in the engine: the
+insertion delay in shift at ss is 3.503 ns against 3.5 ns, and those flops
+are +0.202 ns from their skew-schedule column at ss against a tolerance of
+0.2 ns. The ECO's trim had added a delay cell to their branch, which was
+0.111 ns early on the routed parasitics, and the cell left it late. The
+fix (5d29a62) has not run in a full run yet. Release 1.0 has not been
+made (see Release).
 
 ## RTL freeze
 
@@ -37,31 +37,30 @@ report, review or failing test behind it.
 
 ## Targets and results
 
-Function and layout figures are from run r12 (`runs/r12.rst`): its
-stages from a clean checkout of 3d3244e, its whole sign-off run and the
-project's own checks at 1bf58fe, with sign-off's extraction of each
-corner (`make checks`, reports in `runs/r12/checks/`).
+Function and layout figures are from run r13 (`runs/r13.rst`), one clean
+`make signoff` of 94272e2, with sign-off's extraction of each corner for
+the project's own checks (reports in `runs/r13/checks/`).
 
-| Target | Requirement | Measured (r12) | Where | State |
+| Target | Requirement | Measured (r13) | Where | State |
 |---|---|---|---|---|
 | Throughput | 4 complex samples per clk_core cycle | 4.0 (`FIGURE samples_per_cycle`, workload run) | signoff bench | met |
 | Bench | every run passes on RTL | 17 of 17 items | signoff bench | met |
 | Coverage | 90% lines and branches | 98.2% lines, 97.6% branches | signoff coverage | met |
 | Mutants | 85% of 30, 70% of 20 control | 100% of 30, 100% of 20 control | signoff mutants | met |
-| Setup | 0 ns, both modes, ss, tt, ff | +0.242 ns worst (func, ss, the Kalman engine); u_code's reference bit to the correlators +0.375 ns (r11: -0.022 ns) | signoff slack | met |
-| Hold | 0 ns, both modes, ss, tt, ff | +0.128 ns worst (func, ff) | signoff slack | met |
-| Electrical | 0.75 ns slew, Liberty capacitance | no pin over either limit (r11: 46 slew pins) | signoff electrical | met |
-| Clocks | clock-pin slew 150 ps at tt, port-register skew 0.5 ns func, 1.2 ns shift | all 13 items pass; clock-pin slew 132.8 ps at tt | signoff clocks | met |
+| Setup | 0 ns, both modes, ss, tt, ff | +0.089 ns worst (func, ss, u_code's reference bit to lane 2's correlator) | signoff slack | met |
+| Hold | 0 ns, both modes, ss, tt, ff | +0.136 ns worst (ff) | signoff slack | met |
+| Electrical | 0.75 ns slew, Liberty capacitance | no pin over either limit | signoff electrical | met |
+| Clocks | clock-pin slew 150 ps at tt, port-register skew 0.5 ns func, 1.2 ns shift | all 13 items pass; clock-pin slew 138.0 ps at tt, port-register skew 0.157 ns func, 0.360 ns shift | signoff clocks | met |
 | Utilization at the floorplan | 48% (synthesised cells plus macros over core) | 48.00% | `make check-utilization` | met |
 | Die area | at most 4,863,000 um2 | 4,862,764 um2 | signoff goals | met |
-| Placed instances | about 39,000 (estimate) | 83,785 routed (N_TAPS = 4) | signoff placement | see Sizing |
-| Scan chains | 8, within 10%, lockup latch, no chain ending on a synchroniser's first stage, heads near scan_in, tails near scan_out | 8 chains of 1,146 to 1,147 flops; one lockup latch; heads 338 to 351 um from scan_in, tails 180 to 235 um from the north window (the floorplan check of r09's placement, which r12 shares); flush passes on r12's final netlist and fails on a broken chain | `make scan-flush`, `make check-scan_balance` | met |
-| Clock muxes | side by side at the core centre | at the core centre | r12 | met |
-| Insertion delay | at most 3.5 ns, both modes, every corner | tclk 3.543 ns in shift at ss, on the 39 flops of clock_core_trunk_36; clk_core 3.460 ns and hclk 3.339 ns in func at ss; under 2.0 ns at tt and ff | `make check-clock_tree` | missed |
-| Skew among unscheduled flops | at most 0.6 ns | 0.502 ns ss, 0.351 ns tt, 0.241 ns ff | `make check-clock_tree` | met |
-| Skew schedule | offsets within 2.0 ns, routed within 200 ps | all 22 entries within 0.142 ns at ss, tt and ff (kstate_clk1 -0.023 ns; r11 +0.332 ns) | `make check-skew_schedule` | met |
-| Hold buffers | under 8% of cell area | 0.27% | `make check-hold_buffers` | met |
-| Global route | no overflow | 0 | r12 | met |
+| Placed instances | about 39,000 (estimate) | 83,796 routed (N_TAPS = 4) | signoff placement | see Sizing |
+| Scan chains | 8, within 10%, lockup latch, no chain ending on a synchroniser's first stage, heads near scan_in, tails near scan_out | 8 chains of 1,146 to 1,147 flops; one lockup latch; heads 338 to 351 um from scan_in, tails 180 to 235 um from the north window (the floorplan check of r09's placement, which r13 shares); flush passes on r13's final netlist and fails on a broken chain | `make scan-flush`, `make check-scan_balance` | met |
+| Clock muxes | side by side at the core centre | at the core centre | r13 | met |
+| Insertion delay | at most 3.5 ns, both modes, every corner | tclk 3.503 ns in shift at ss, on u_kstate's read-data flops; clk_core 3.423 ns and hclk 3.377 ns in func at ss; at most 1.95 ns at tt and ff | `make check-clock_tree` | missed |
+| Skew among unscheduled flops | at most 0.6 ns | 0.429 ns ss, 0.272 ns tt, 0.194 ns ff | `make check-clock_tree` | met |
+| Skew schedule | offsets within 2.0 ns, routed within 200 ps | table_read_data +0.202 ns at ss; the other 21 entries within 0.130 ns at ss, tt and ff | `make check-skew_schedule` | missed |
+| Hold buffers | under 8% of cell area | 0.25% | `make check-hold_buffers` | met |
+| Global route | no overflow | 0 | r13 | met |
 | Detailed route | clean | every routing rule passes in sign-off's check | signoff routing | met |
 | Antennas | none | none | signoff antenna | met |
 | DRC and LVS | clean | both clean | signoff drc, lvs | met |
@@ -116,7 +115,7 @@ You need these tools, as installed on the project's machines:
 | `make cts` | Clock trees, timing repair, reports, the latency table, the clock-tree picture and the written skew schedule |
 | `make grt` | Global route with repair and antenna repair |
 | `make route` | Detailed route and filler cells |
-| `make eco` | Two rounds on the routed database, each on parasitics extracted with the kit's rules in sessions of their own: the schedule's groups and the register tree trimmed again (and an unscheduled branch more than 0.15 ns late loses the tree stage's delay cells in front of it), electrical repair, a buffer beside each SRAM pin at 70% of its slew or capacitance limit or more (a buffered input's net loses the antenna diodes that served the SRAM pin), setup and hold repair, and a new route; then a report on the result's parasitics (`build/gdc/reports/eco/summary.txt`) |
+| `make eco` | Two rounds on the routed database, each on parasitics extracted with the kit's rules in sessions of their own: the schedule's groups and the register tree trimmed again (an unscheduled branch more than 0.15 ns late loses the tree stage's delay cells in front of it, and a delay cell that the trim adds may leave its branch at most 0.05 ns late), electrical repair, a buffer beside each SRAM pin at 70% of its slew or capacitance limit or more (a buffered input's net loses the antenna diodes that served the SRAM pin), setup and hold repair, and a new route; then a report on the result's parasitics (`build/gdc/reports/eco/summary.txt`) |
 | `make final` | Final database, netlist, parasitics, GDS, reports and pictures |
 | `make signoff` | Everything above, then a whole `signoff run`, the scan flush and its fault, the own checks and their faults, the hand-off views and their faults, and the four-state check and its fault |
 | `make checks` | The own checks on the routed design, with sign-off's extraction of each corner when it exists (else the flow's SPEF), failing on any net with a load left without parasitics: utilization by the specification's definition, insertion delay and skew in both modes at three corners, the skew schedule against the routed arrivals, hold-buffer area, chain balance |
@@ -163,30 +162,35 @@ Closed:
 - Floorplan: SRAM edges on the gcell grid, u_taps and u_kstate facing the
   core (chosen by a global route of both, `runs/floorplan_study.rst`), local
   ties for constant SRAM inputs. Global route with no overflow (r06 to
-  r12).
-- The sign-off command passes on r12: setup and hold in both modes at
-  every corner, electrical limits, clocks, antennas, routing rules, DRC,
-  LVS, IR drop, power, equivalence, gate-level simulation, crossings,
-  bench, coverage, mutants and goals, and the record of figures
-  (`runs/signoff.csv`, written by r12's sign-off run).
-- Clock trees built by script: skew under 0.6 ns and the skew schedule
-  within 0.2 ns at ss, tt and ff after routing (r09, r12). Each SRAM clock
-  pin has a clkbuf_16 leaf, whose gate area keeps the antenna diodes off
-  its up to 2 mm trunk (r11's clkbuf_4 leaf drew 40, and the wire went
-  half onto met1 and met2); trunks over 1.5 mm hang on the head buffer.
+  r13).
+- The sign-off command passes on r13, one clean `make signoff`: setup and
+  hold in both modes at every corner, electrical limits, clocks, antennas,
+  routing rules, DRC, LVS, IR drop, power, equivalence, gate-level
+  simulation, crossings, bench, coverage, mutants, goals, and the record
+  of figures (`runs/signoff.csv`, written by r12's sign-off run; r13's
+  figures lie within its 2%).
+- Clock trees built by script: skew under 0.6 ns at ss, tt and ff after
+  routing (r09, r12, r13). Each SRAM clock pin has a clkbuf_16 leaf, whose
+  gate area keeps the antenna diodes off its up to 2 mm trunk (r11's
+  clkbuf_4 leaf drew 40, and the wire went half onto met1 and met2);
+  trunks over 1.5 mm hang on the head buffer.
+- The ECO takes the tree stage's delay cells out of an unscheduled branch
+  that routes more than 0.15 ns late: r12's insertion miss, 39 flops at
+  up to 3.543 ns in shift, is gone in r13 (that branch 0.04 ns early).
 - u_code's reference bit, broadcast to the four correlators, is clocked
-  0.50 ns early by the skew schedule: r11's only setup miss (-0.022 ns) is
-  +0.375 ns in r12.
+  early by the skew schedule: r11's only setup miss (-0.022 ns) is
+  +0.089 ns in r13, its worst path.
 - The ECO's repair margins (25% slew, 15% capacitance, 0.05 ns setup)
-  left no slew or capacitance pin in r12 (r11: 46).
+  left no slew or capacitance pin in r12 and r13 (r11: 46).
 - Scan: eight chains within one flop of each other, one lockup latch, heads
-  beside scan_in and tails near the north window. The flush passes on r12's
+  beside scan_in and tails near the north window. The flush passes on r13's
   final netlist and fails on its bad input.
-- Hold-buffer area 0.27% (r12).
+- Hold-buffer area 0.25% (r13).
 - Hand-off views: `make views` built the GDS, LEF abstract, Liberty models
-  (func at ss, tt, ff; shift at ss, ff), netlist, SPEF, integration SDCs
-  and routed skew schedule from r12's final database, and each view check
-  passed and failed on its bad view.
+  (func at ss, tt, ff; shift at ss, ff, each corner in a session of its
+  own), netlist, SPEF, integration SDCs and routed skew schedule from
+  r13's final database, and each view check passed and failed on its bad
+  view.
 - The own clock checks read sign-off's extraction of each corner and fail
   on a SPEF that leaves nets with loads unannotated.
 - CI: `make test` with the four-state check passes from a fresh clone with
@@ -194,19 +198,17 @@ Closed:
 
 Open, and why:
 
-- Insertion delay in shift at ss: 3.543 ns against 3.5 ns in r12 (func at
-  ss 3.460 ns). All 26 clock pins over the limit hang on one branch, the
-  trunk driver clock_core_trunk_36, in front of which the tree stage's
-  trim put a delay cell on placement parasitics; routed, the branch came
-  0.22 ns after the ECO's reference, and the ECO's trim took only the
-  schedule's groups and the register tree. 7e0fd48 makes the ECO's trim
-  take such a branch's delay cells out; in a trial of that round on a
-  routed database of r12's inputs the branch ended 0.044 ns early. A
-  whole ECO, sign-off and own checks with it have not run yet. Its row
-  is out of `signoff/pending` for run r13, which runs the ECO with the
-  fix from a clean checkout; it comes back if r13's check misses.
-- No `make signoff` has run at the current commit from a clean checkout;
-  r12's stages ran at 3d3244e and its sign-off at 1bf58fe.
+- Insertion delay in shift at ss, 3.503 ns against 3.5 ns in r13 (func at
+  ss 3.423 ns), and the skew schedule's `table_read_data` entry, +0.202 ns
+  against 0.2 ns at ss. Both are u_kstate's 32 read-data flops in the
+  engine. Their branch was 0.111 ns early on the ECO's routed parasitics,
+  and the delay cell that the trim added (at least 0.19 ns at ss) left it
+  late. 5d29a62 keeps a branch early when an added delay cell would leave
+  it more than 0.05 ns late. It runs only in the ECO, so a run at 5d29a62
+  repeats r13 up to the routed database. A trial of its ECO on r13's
+  routed database kept that branch early (0.143 ns on the ECO's view after
+  its trim step); its routed figures were not ready when this was
+  written. Both rows stand in `signoff/pending` as the project's own.
 - The placed count is about twice the first estimate (see Sizing).
 - `make lvs` of the kit flow does not work as installed; LVS is left to
   `signoff`.
@@ -215,7 +217,8 @@ Open, and why:
 
 Release 1.0 has not been made. It needs one `make signoff` of a clean
 checkout of the release commit with every check passing, the project's
-own included, and the `signoff run --release` after it. r12 passes the
-sign-off command but misses the project's insertion check (above).
-A `signoff run --release` on r12's database, at 1bf58fe with r12's
-record, also gave SIGNOFF PASS (30 checks, `runs/r12/signoff_release.txt`).
+own included, and the `signoff run --release` after it. r13 passes the
+sign-off command but misses two of the project's checks by 3 and 2 ps
+(above). A `signoff run --release` on r13's database at 94272e2, with
+r12's record, also gave SIGNOFF PASS (30 checks,
+`runs/r13/signoff_release.txt`).
