@@ -127,9 +127,9 @@ You need these tools, as installed on the project's machines:
 
 `.ci/run` installs Icarus Verilog when it is missing and the Python
 packages into a virtual environment, and calls `make test`. From a fresh
-clone of commit 0c33063 with an empty HOME, on 7 of the machine's 15 cores
-(`taskset`), it passed in 819 s (13 min 39 s; `make test` itself 810 s),
-while a flow run's placement used other cores.
+clone of commit 3016dc3 with an empty HOME, on 7 of the machine's 15 cores
+(`taskset`), it passed in 936 s (15 min 36 s; `make test` itself 925 s),
+while a trial ECO used 7 other cores.
 
 `build/` holds every result. Each flow stage reruns only when the hash of
 its inputs changes.
