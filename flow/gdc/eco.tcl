@@ -134,6 +134,33 @@ foreach net [$block getNets] {
   }
 }
 
+# Keep the clock trunks' global routes
+# The global router does not hold clock nets to the block's clock layers
+# (met3 and met4): a global route of r14's trimmed database put 9,510 um
+# of met2 guide on the trees' port, head, root and trunk nets. Each round
+# so moved the trunks onto other layers: in r14's repair round 944 um of
+# u_kstate's clk1 trunk went from met4 onto met2, and its leaf buffer's
+# input slew rose from 0.565 ns (the flow's route) to 0.788 ns, over the
+# 0.75 ns limit; the clk_core mux's output came 0.127 ns later, and the
+# latest clk_core flop reached 3.504 ns at ss. The trims of the trim round
+# are also timed on the input's trunks. So a trunk net whose pins this
+# round leaves as they were is routed again within the guides that it had
+# in the input database, and keeps the antenna diodes that served them.
+set ::eco_trunk_nets {^clock_(port|core_head|reg_head|core_root|reg_root|core_trunk|reg_trunk)}
+array set trunk_guides {}
+foreach net [$block getNets] {
+  if {![regexp $::eco_trunk_nets [$net getName]]} {
+    continue
+  }
+  set guides {}
+  foreach guide [$net getGuides] {
+    set box [$guide getBox]
+    lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
+      [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
+  }
+  set trunk_guides([$net getName]) $guides
+}
+
 # Trim the clock branches on the extracted parasitics
 # The tree stage trims them on placement parasitics. On r08's routed
 # parasitics two scheduled groups were 0.204 and 0.215 ns off their ss
@@ -514,6 +541,64 @@ if {$moved == 0 && [dict size $touched] == 0} {
   # ECO met 447 antenna nets there, and the second round of repair moved
   # every cell and stopped on congestion (GRT-0232).
   repair_antennas -iterations 5 -ratio_margin 30
+
+  # The trunk nets that keep their guides
+  # A net is kept if its pins and their cells are unchanged and the input
+  # database has guides for it. Diodes that the repair above gave a kept
+  # net served the new global route, which is replaced; they come off, and
+  # the remaining diodes that bear the repair's names are renamed, as above.
+  set ::eco_kept_trunks {}
+  foreach name [lsort [array names trunk_guides]] {
+    if {[dict exists $touched $name] || [llength $trunk_guides($name)] == 0} {
+      puts "eco: trunk net $name is routed again from a new global route"
+      continue
+    }
+    lappend ::eco_kept_trunks $name
+  }
+  set extra 0
+  foreach name $::eco_kept_trunks {
+    set net [$block findNet $name]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2"
+          && [lsearch -exact -index 0 $pins_before($name) [$inst getName]] < 0} {
+        odb::dbInst_destroy $inst
+        incr extra
+      }
+    }
+  }
+  set renamed 0
+  if {$extra > 0} {
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2" && [regexp {^ANTENNA_[0-9]+$} [$inst getName]]} {
+        while {[$block findInst eco_${round}_trunk_diode_$renamed] ne "NULL"} {
+          incr renamed
+        }
+        $inst rename eco_${round}_trunk_diode_$renamed
+        incr renamed
+      }
+    }
+  }
+  puts "eco: [llength $::eco_kept_trunks] of [array size trunk_guides] trunk nets keep their guides; $extra new diodes taken off them, $renamed diodes renamed"
+  proc eco_restore_trunk_guides {} {
+    global trunk_guides
+    set block [ord::get_db_block]
+    foreach name $::eco_kept_trunks {
+      set net [$block findNet $name]
+      $net clearGuides
+      # dbGuide_create puts each new guide first: create them in reverse
+      foreach guide [lreverse $trunk_guides($name)] {
+        lassign $guide layer via x0 y0 x1 y1 congested jumper term
+        set new [odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+        if {$jumper} {
+          $new setIsJumper 1
+        }
+        if {$term} {
+          $new setIsConnectedToTerm 1
+        }
+      }
+    }
+  }
   check_placement
 
   # Detailed route, with the wires of pins that lost their access taken off
@@ -526,6 +611,7 @@ if {$moved == 0 && [dict size $touched] == 0} {
     global report_dir round
     set block [ord::get_db_block]
     for {set attempt 1} {1} {incr attempt} {
+      eco_restore_trunk_guides
       set start [file size $::env(ECO_LOG)]
       if {![catch {detailed_route -output_drc $report_dir/${round}_route_drc.rpt -verbose 1} message]} {
         return
