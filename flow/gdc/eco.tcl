@@ -543,12 +543,17 @@ if {$moved == 0 && [dict size $touched] == 0} {
   repair_antennas -iterations 5 -ratio_margin 30
 
   # The trunk nets that keep their guides
-  # A net is kept if its pins and their cells are unchanged and the input
-  # database has guides for it. Diodes that the repair above gave a kept
-  # net served the new global route, which is replaced; they come off, and
-  # the remaining diodes that bear the repair's names are renamed, as above.
+  # A net is kept if it is still there, its pins and their cells are
+  # unchanged and the input database has guides for it. Diodes that the
+  # repair above gave a kept net served the new global route, which is
+  # replaced; they come off, and the remaining diodes that bear the
+  # repair's names are renamed, as above.
   set ::eco_kept_trunks {}
   foreach name [lsort [array names trunk_guides]] {
+    if {[$block findNet $name] eq "NULL"} {
+      puts "eco: trunk net $name is gone"
+      continue
+    }
     if {[dict exists $touched $name] || [llength $trunk_guides($name)] == 0} {
       puts "eco: trunk net $name is routed again from a new global route"
       continue
