@@ -425,13 +425,44 @@ eco_buffer_macro_pins
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
+# Tie cells that another cell abuts
+# The antenna repair after detailed routing places its diodes without the
+# tie cells' padding (see the fill below), so a diode can stand beside a
+# conb_1 in the round's input. The padding check after this round's
+# legalisation then stops it: a trial of the repair round on a trim
+# round's database stopped so (DPL-0033, one cell). Such a tie cell is
+# legalised with the new and resized cells.
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+array set row_cells {}
+foreach inst [$block getInsts] {
+  lappend row_cells([lindex [$inst getLocation] 1]) $inst
+}
+set abutted {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "sky130_fd_sc_hd__conb_1"} {
+    continue
+  }
+  set box [$inst getBBox]
+  foreach other $row_cells([lindex [$inst getLocation] 1]) {
+    set other_box [$other getBBox]
+    if {$other ne $inst && [$other_box xMax] > [$box xMin] - $site
+        && [$other_box xMin] < [$box xMax] + $site} {
+      dict set abutted [$inst getName] 1
+      break
+    }
+  }
+}
+array unset row_cells
+puts "eco: [dict size $abutted] tie cells with a neighbour inside their padding are legalised again"
+
 # Legalise only the new and resized cells
 # Unchanged cells are locked, so that the placement stays as routed.
 set moved 0
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]} {
+  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+      && ![dict exists $abutted $name]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
