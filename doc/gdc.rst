@@ -908,13 +908,25 @@ after the unscheduled flops' mean at ss and 3.503 ns from tclk in shift.
 On run r14's, with the limit, that branch stayed 0.143 ns early and every
 entry held within 0.2 ns at ss, tt and ff.
 
-The trim times the trunks on the route before its round; each ECO round
-then routes every wire again. The global router does not hold the trunks
-to met3 and met4, and in run r14 the repair round moved 944 um of
+The trim times the trunks on the route before its round, and each ECO
+round then routes the netlist again from a new global route. The global
+router does not hold clock nets to met3 and met4: a global route of run
+r14's trimmed database gave the trees' port, head, root and trunk nets
+9,510 um of met2 guide. In run r14 the repair round so moved 944 um of
 u_kstate's clk1 trunk and 81 um of clk_core's port trunk onto met1 and
 met2: 0.788 ns of slew at that trunk's leaf, and clk_core 0.11 ns later
-at ss. The trunks' routes must be kept or held through the ECO; this is
-open.
+at ss. Since 9accccb, a trunk net whose pins and cells a round leaves as
+they were is routed again within the guides that it had in the round's
+input, and loses the diodes that the round's own global route gave it;
+the others take the new global route. In a trial of the trim round on run
+r14's routed database, 139 of the 154 trunk nets kept their guides; the
+15 others were the head net, five root nets and nine nets behind trimmed
+delay cells. On the trial's extracted parasitics at ss, u_kstate's clk1
+leaf saw 0.570 ns of slew (the flow's route 0.565, r14's trim round 0.624)
+and the clk_core mux's output arrived at 1.087 ns (1.088 and 1.156). In run r15, 2 of
+the 154 trunk nets changed their met1 and met2 wire by more than 50 um
+through the ECO (r14: 23), no pin was over the slew limit, and clk_core's
+latest flop in func at ss came at 3.413 ns (r14: 3.504 ns).
 
 Latency budget
 --------------

@@ -29,6 +29,11 @@ SIGNOFF PASS, while two of the project's own checks missed by 2 and 3 ps.
 r14 is one clean ``make signoff`` at 9c6defb; its figures are sign-off's,
 which gave SIGNOFF FAIL on electrical (one clock net at 0.788 ns of slew
 at ss), and one own check missed by 4 ps.
+r15 is one ``make signoff`` started from a clean checkout of e014b87,
+whose checkout moved to 9accccb before its ECO read ``eco.tcl`` and to
+caae89c before its sign-off run (see its record); its tree and routed
+databases are r14's, its figures are sign-off's, which gave SIGNOFF PASS,
+and one own check missed by 24 ps.
 
 Area is the standard-cell area at the stage reached, without macros, tap,
 fill or decap cells: r02 and r03 from the floorplan check of the placed
@@ -52,4 +57,5 @@ r11    e3df884      GDS        4         -0.022     -0.022      +0.138    0     
 r12    3d3244e      GDS        4         +0.242     0.000       +0.128    0      0              83,785      962,927
 r13    94272e2      GDS        4         +0.089     0.000       +0.136    0      0              83,796      962,846
 r14    9c6defb      GDS        4         +0.163     0.000       +0.135    0      0              83,796      962,811
+r15    caae89c      GDS        4         +0.139     0.000       +0.130    0      0              83,779      962,835
 =====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========  ===========

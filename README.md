@@ -14,19 +14,16 @@ The block is flat, in sky130hd, at 75 MHz (clk_core, 13.333 ns) at
 ss_100C_1v60, with six kit SRAM macros, three clocks (clk_core, hclk,
 tclk) and two modes (func, shift).
 
-![Layout of run r14](runs/r14/layout_small.png)
+![Layout of run r15](runs/r15/layout_small.png)
 
-The block is not signed off. Run r14 (`runs/r14.rst`), one clean `make
-signoff` of 9c6defb, gives SIGNOFF FAIL: 29 of its 30 checks pass, and
-electrical fails on one clock net at ss in both modes, where the input of
-the clkbuf_16 at u_kstate's clk1 pin sees 0.788 ns of slew against
-0.75 ns. Of the project's own checks, the insertion delay of clk_core in
-func at ss misses, 3.504 ns against 3.5 ns; the rest pass, the skew
-schedule and shift insertion among them (r13's two misses). Both misses
-come from the ECO: its rounds route every wire again, and in r14 they
-moved long clock trunk wires onto met1 and met2 (944 um of that 1,986 um
-trunk, and 81 um more on clk_core's port trunk). Release 1.0 has not been
-made (see Release).
+The block is not signed off. Run r15 (`runs/r15.rst`), one `make
+signoff` run from a checkout that moved from e014b87 to caae89c while it
+ran (before each changed file was read), gives SIGNOFF PASS: all 30
+checks of the sign-off command pass. Of the project's own checks, one
+misses: the insertion delay of tclk in shift at ss, 3.524 ns against
+3.5 ns, since tclk's path to the core mux is about 0.11 ns slower than
+clk_core's (func at ss is 3.413 ns). It stands as the one row of
+`signoff/pending`. Release 1.0 has not been made (see Release).
 
 ## RTL freeze
 
@@ -37,30 +34,30 @@ report, review or failing test behind it.
 
 ## Targets and results
 
-Function and layout figures are from run r14 (`runs/r14.rst`), one clean
-`make signoff` of 9c6defb, with sign-off's extraction of each corner for
-the project's own checks (reports in `runs/r14/checks/`).
+Function and layout figures are from run r15 (`runs/r15.rst`), one `make
+signoff` whose checkout ended at caae89c, with sign-off's extraction of
+each corner for the project's own checks (reports in `runs/r15/checks/`).
 
-| Target | Requirement | Measured (r14) | Where | State |
+| Target | Requirement | Measured (r15) | Where | State |
 |---|---|---|---|---|
 | Throughput | 4 complex samples per clk_core cycle | 4.0 (`FIGURE samples_per_cycle`, workload run) | signoff bench | met |
 | Bench | every run passes on RTL | 17 of 17 items | signoff bench | met |
 | Coverage | 90% lines and branches | 98.2% lines, 97.6% branches | signoff coverage | met |
 | Mutants | 85% of 30, 70% of 20 control | 100% of 30, 100% of 20 control | signoff mutants | met |
-| Setup | 0 ns, both modes, ss, tt, ff | +0.163 ns worst (func, ss, u_code's reference bit to lane 2's correlator) | signoff slack | met |
-| Hold | 0 ns, both modes, ss, tt, ff | +0.135 ns worst (ff) | signoff slack | met |
-| Electrical | 0.75 ns slew, Liberty capacitance | slew at ss, func and shift: 3 pins on one clock net over, worst 0.788 ns at the clkbuf_16 on u_kstate's clk1; capacitance met | signoff electrical | missed |
-| Clocks | clock-pin slew 150 ps at tt, port-register skew 0.5 ns func, 1.2 ns shift | all 13 items pass; clock-pin slew 140.5 ps at tt, port-register skew 0.159 ns func, 0.356 ns shift | signoff clocks | met |
+| Setup | 0 ns, both modes, ss, tt, ff | +0.139 ns worst (func, ss, u_code's reference bit to lane 2's correlator) | signoff slack | met |
+| Hold | 0 ns, both modes, ss, tt, ff | +0.130 ns worst (ff) | signoff slack | met |
+| Electrical | 0.75 ns slew, Liberty capacitance | no pin over at any corner; worst slew at ss 0.311 ns (an SRAM address pin) | signoff electrical | met |
+| Clocks | clock-pin slew 150 ps at tt, port-register skew 0.5 ns func, 1.2 ns shift | all 13 items pass; clock-pin slew 137.1 ps at tt, port-register skew 0.170 ns func, 0.357 ns shift | signoff clocks | met |
 | Utilization at the floorplan | 48% (synthesised cells plus macros over core) | 48.00% | `make check-utilization` | met |
 | Die area | at most 4,863,000 um2 | 4,862,764 um2 | signoff goals | met |
-| Placed instances | about 39,000 (estimate) | 83,796 routed (N_TAPS = 4) | signoff placement | see Sizing |
-| Scan chains | 8, within 10%, lockup latch, no chain ending on a synchroniser's first stage, heads near scan_in, tails near scan_out | 8 chains of 1,146 to 1,147 flops; one lockup latch; heads 338 to 351 um from scan_in, tails 180 to 235 um from the north window (the floorplan check of r09's placement, which r14 shares); flush passes on r14's final netlist and fails on a broken chain | `make scan-flush`, `make check-scan_balance` | met |
-| Clock muxes | side by side at the core centre | at the core centre | r14 | met |
-| Insertion delay | at most 3.5 ns, both modes, every corner | clk_core 3.504 ns in func at ss (u_regs' status_snapshot[26]); hclk 3.394 ns; tclk 3.473 ns in shift at ss; at most 1.93 ns at tt and ff | `make check-clock_tree` | missed |
-| Skew among unscheduled flops | at most 0.6 ns | 0.428 ns ss, 0.279 ns tt, 0.198 ns ff | `make check-clock_tree` | met |
+| Placed instances | about 39,000 (estimate) | 83,779 routed (N_TAPS = 4) | signoff placement | see Sizing |
+| Scan chains | 8, within 10%, lockup latch, no chain ending on a synchroniser's first stage, heads near scan_in, tails near scan_out | 8 chains of 1,146 to 1,147 flops; one lockup latch; heads 338 to 351 um from scan_in, tails 180 to 235 um from the north window (the floorplan check of r09's placement, which r15 shares); flush passes on r15's final netlist and fails on a broken chain | `make scan-flush`, `make check-scan_balance` | met |
+| Clock muxes | side by side at the core centre | at the core centre | r15 | met |
+| Insertion delay | at most 3.5 ns, both modes, every corner | tclk 3.524 ns in shift at ss (u_kalman's quadrature_q[1]); clk_core 3.413 ns and hclk 3.387 ns in func at ss; at most 1.91 ns at tt and ff | `make check-clock_tree` | missed |
+| Skew among unscheduled flops | at most 0.6 ns | 0.476 ns ss, 0.284 ns tt, 0.200 ns ff | `make check-clock_tree` | met |
 | Skew schedule | offsets within 2.0 ns, routed within 200 ps | all 22 entries within 0.200 ns of their corner's column at ss, tt and ff | `make check-skew_schedule` | met |
-| Hold buffers | under 8% of cell area | 0.26% | `make check-hold_buffers` | met |
-| Global route | no overflow | 0 | r14 | met |
+| Hold buffers | under 8% of cell area | 0.25% | `make check-hold_buffers` | met |
+| Global route | no overflow | 0 | r15 | met |
 | Detailed route | clean | every routing rule passes in sign-off's check | signoff routing | met |
 | Antennas | none | none | signoff antenna | met |
 | DRC and LVS | clean | both clean | signoff drc, lvs | met |
@@ -127,9 +124,9 @@ You need these tools, as installed on the project's machines:
 
 `.ci/run` installs Icarus Verilog when it is missing and the Python
 packages into a virtual environment, and calls `make test`. From a fresh
-clone of commit 9c6defb with an empty HOME, on 7 of the machine's 15 cores
-(`taskset`), it passed in 1,007 s (16 min 47 s; `make test` itself
-996 s), while run r14's flow used 8 other cores.
+clone of commit caae89c with an empty HOME, on 7 of the machine's 15 cores
+(`taskset`), it passed in 1,001 s (16 min 41 s; `make test` itself
+992 s), while run r15's flow used 8 other cores.
 
 `build/` holds every result. Each flow stage reruns only when the hash of
 its inputs changes.
@@ -162,36 +159,43 @@ Closed:
 - Floorplan: SRAM edges on the gcell grid, u_taps and u_kstate facing the
   core (chosen by a global route of both, `runs/floorplan_study.rst`), local
   ties for constant SRAM inputs. Global route with no overflow (r06 to
-  r14).
-- The sign-off command passed on r13, one clean `make signoff` of 94272e2
-  (SIGNOFF PASS, 30 checks, `runs/r13/signoff_run.txt`). In r14, one clean
-  `make signoff` of 9c6defb, every check but electrical passes: setup and
-  hold in both modes at every corner, clocks, antennas, routing rules,
-  DRC, LVS, IR drop, power, equivalence, gate-level simulation,
-  crossings, bench, coverage, mutants, goals, and the record of figures
-  (`runs/signoff.csv`, written by r12's sign-off run; r14's figures lie
-  within its 2%).
+  r15).
+- The sign-off command passes on r15 (SIGNOFF PASS, 30 checks,
+  `runs/r15/signoff_run.txt`): setup and hold in both modes at every
+  corner, electrical, clocks, antennas, routing rules, DRC, LVS, IR drop,
+  power, equivalence, gate-level simulation, crossings, bench, coverage,
+  mutants, goals, and the record of figures (`runs/signoff.csv`, written by
+  r12's sign-off run; r15's figures lie within its 2%). It passed on r13
+  too.
 - Clock trees built by script: skew under 0.6 ns at ss, tt and ff after
-  routing (r09, r12, r13, r14). Each SRAM clock pin has a clkbuf_16 leaf,
+  routing (r09, r12 to r15). Each SRAM clock pin has a clkbuf_16 leaf,
   whose gate area keeps most antenna diodes off its up to 2 mm trunk
   (r11's clkbuf_4 leaf drew 40, and the wire went half onto met1 and
   met2); trunks over 1.5 mm hang on the head buffer.
+- The ECO routes a clock trunk whose pins a round leaves unchanged within
+  the guides of the round's input (since e014b87): the global router does
+  not hold clock nets to met3 and met4, and r14's ECO had moved 944 um of
+  u_kstate's clk1 trunk onto met2 (0.788 ns of slew at ss) and made
+  clk_core 0.11 ns later. In r15, 2 of 154 trunk nets changed their met1
+  and met2 wire by more than 50 um (r14: 23), no pin is over the slew
+  limit, and clk_core's latest flop in func at ss is at 3.413 ns (r14
+  3.504 ns).
 - The ECO takes the tree stage's delay cells out of an unscheduled branch
   that routes more than 0.15 ns late (r12's insertion miss, gone in r13),
   and since 5d29a62 keeps a branch early rather than let an added delay
-  cell leave it more than 0.05 ns late (r13's two misses, gone in r14:
-  every skew-schedule entry within 0.2 ns, shift at ss 3.473 ns).
+  cell leave it more than 0.05 ns late (every skew-schedule entry within
+  0.2 ns in r14 and r15).
 - u_code's reference bit, broadcast to the four correlators, is clocked
   early by the skew schedule: r11's only setup miss (-0.022 ns) is
-  +0.163 ns in r14, its worst path.
+  +0.139 ns in r15, its worst path.
 - Scan: eight chains within one flop of each other, one lockup latch, heads
-  beside scan_in and tails near the north window. The flush passes on r14's
+  beside scan_in and tails near the north window. The flush passes on r15's
   final netlist and fails on its bad input.
-- Hold-buffer area 0.26% (r14).
+- Hold-buffer area 0.25% (r15).
 - Hand-off views: `make views` built the GDS, LEF abstract, Liberty models
   (func at ss, tt, ff; shift at ss, ff, each corner in a session of its
   own), netlist, SPEF, integration SDCs and routed skew schedule from
-  r14's final database, and each view check passed and failed on its bad
+  r15's final database, and each view check passed and failed on its bad
   view.
 - The own clock checks read sign-off's extraction of each corner and fail
   on a SPEF that leaves nets with loads unannotated.
@@ -200,23 +204,21 @@ Closed:
 
 Open, and why:
 
-- Electrical, in sign-off: at ss, in func and shift, the input of
-  `clock_core_leaf_65`, the clkbuf_16 at u_kstate's clk1 pin, sees
-  0.788 ns of slew (limit 0.75 ns; r13 0.562 ns). Its 1,986 um trunk has
-  no repeater, and the ECO's repair round routed its vertical run on met2
-  (944 um) in place of met4.
-- Insertion delay in func at ss, clk_core 3.504 ns against 3.5 ns (own
-  row in `signoff/pending`). The same rounds put 81 um more of the
-  clk_core port trunk on met1 and met2, and the core mux's output arrives
-  0.11 ns later than in r13, on every clk_core flop.
-- Cause of both: each ECO round tears up every signal wire and routes the
-  netlist again, and the global router does not hold the trunks to met3
-  and met4; 18 trunk nets changed their met1 and met2 wire by more than
-  50 um between r13 and r14 (`runs/r14/clock_trunk_wires.txt`). The trim
-  times the trunks before the repair round's route, and nothing times
-  them after it. Fixes to try are in r14's record: keep the trunks'
-  wires through the ECO, or hold them to met3 and met4 there, and a
-  repeater on macro trunks over 1.5 mm.
+- Insertion delay in shift at ss: tclk reaches
+  u_engine/u_kalman/quadrature_q[1] at 3.524 ns against 3.5 ns (own row in
+  `signoff/pending`). tclk's path to the core mux is slower than
+  clk_core's: its port buffer output is 0.06 ns later at ss, and the
+  unscheduled flops' mean is 3.314 ns in shift against 3.206 ns in func.
+  r13 had the same gap and missed by 3 ps; r14's ECO had slowed clk_core's
+  port trunk by as much, which hid it. Fixes to try are in r15's record:
+  a faster tclk port path to the mux, and the latest core-tree branches
+  brought toward the mean.
+- r15 is not one `make signoff` of one clean checkout: it started from
+  e014b87, and its checkout moved to 9accccb during the detailed route
+  (the ECO's tie-cell step, found by a trial) and to caae89c during the
+  ECO (`signoff/pending` emptied). Every file that it read was caae89c's
+  at the time it was read, and its tree and routed databases equal r14's
+  byte for byte.
 - The placed count is about twice the first estimate (see Sizing).
 - `make lvs` of the kit flow does not work as installed; LVS is left to
   `signoff`.
@@ -225,9 +227,7 @@ Open, and why:
 
 Release 1.0 has not been made. It needs one `make signoff` of a clean
 checkout of the release commit with every check passing, the project's
-own included, and the `signoff run --release` after it. r14, one clean
-`make signoff` of 9c6defb, fails sign-off's electrical check and one
-own check (above), so no `--release` run followed it. The last
-`signoff run --release`, on r13's database at 94272e2, gave SIGNOFF PASS
-(30 checks, `runs/r13/signoff_release.txt`), but r13 missed two own
-checks.
+own included, and the `signoff run --release` after it. r15's sign-off
+run passed, and a `--release` run followed it on r15's database (see
+r15's record), but one own check misses (insertion delay in shift at ss) and r15's checkout moved while it
+ran (above), so no release is named.
