@@ -159,8 +159,10 @@ levels and faults have nothing to judge.
 - 83,779 placed cells, 962,835 um2 of cell area, 4.04 m of wire; the
   record's figures lie within its limits.
 
-A ``signoff run --release`` on r15's database followed the verdict; it
-was still running when this record was written.
+The ``signoff run --release`` that followed the verdict, on r15's
+database and caae89c's configuration, gave SIGNOFF PASS, 30 checks
+(``signoff_release.txt``). The release is still not made, since one own
+check misses.
 
 Own checks
 ==========

@@ -124,9 +124,9 @@ You need these tools, as installed on the project's machines:
 
 `.ci/run` installs Icarus Verilog when it is missing and the Python
 packages into a virtual environment, and calls `make test`. From a fresh
-clone of commit caae89c with an empty HOME, on 7 of the machine's 15 cores
-(`taskset`), it passed in 1,001 s (16 min 41 s; `make test` itself
-992 s), while run r15's flow used 8 other cores.
+clone of commit 301e514 with an empty HOME, on 7 of the machine's 15 cores
+(`taskset`), it passed in 984 s (16 min 24 s; `make test` itself
+974 s), while r15's `signoff run --release` used 7 other cores.
 
 `build/` holds every result. Each flow stage reruns only when the hash of
 its inputs changes.
@@ -228,6 +228,7 @@ Open, and why:
 Release 1.0 has not been made. It needs one `make signoff` of a clean
 checkout of the release commit with every check passing, the project's
 own included, and the `signoff run --release` after it. r15's sign-off
-run passed, and a `--release` run followed it on r15's database (see
-r15's record), but one own check misses (insertion delay in shift at ss) and r15's checkout moved while it
+run passed, and the `signoff run --release` that followed it on r15's
+database gave SIGNOFF PASS too (`runs/r15/signoff_release.txt`), but one
+own check misses (insertion delay in shift at ss) and r15's checkout moved while it
 ran (above), so no release is named.
