@@ -230,5 +230,5 @@ checkout of the release commit with every check passing, the project's
 own included, and the `signoff run --release` after it. r15's sign-off
 run passed, and the `signoff run --release` that followed it on r15's
 database gave SIGNOFF PASS too (`runs/r15/signoff_release.txt`), but one
-own check misses (insertion delay in shift at ss) and r15's checkout moved while it
-ran (above), so no release is named.
+own check misses (insertion delay in shift at ss) and r15's checkout
+moved while it ran (above), so no release is named.
