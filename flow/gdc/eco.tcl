@@ -146,10 +146,34 @@ foreach net [$block getNets] {
 # are also timed on the input's trunks. So a trunk net whose pins this
 # round leaves as they were is routed again within the guides that it had
 # in the input database, and keeps the antenna diodes that served them.
-set ::eco_trunk_nets {^clock_(port|core_head|reg_head|core_root|reg_root|core_trunk|reg_trunk)}
+# The nets below the trunks count too: the mux outputs, the clock gates'
+# outputs and the gate and leaf buffers' nets, down to the kit builder's
+# leaf level. In r15's repair round u_engine/engine_clk (u_engine's clock
+# gate, whose four leaf buffers drive 777 flops) went from 29 to 110 um of
+# met4 with the same pins; the gate's output slew rose from 0.347 to
+# 0.425 ns at ss, its four branches came 0.10 to 0.12 ns later than after
+# the trim round, and their latest flop reached 3.524 ns from tclk in shift,
+# over the 3.5 ns insertion limit.
+set ::eco_trunk_nets {^clock_(port|core|reg)_}
+proc eco_trunk_net {net} {
+  if {[regexp $::eco_trunk_nets [$net getName]]} {
+    return 1
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match *dlclkp* [[$inst getMaster] getName]]
+        || [regexp {^u_clkrst/u_(core|reg)_clock_mux$} [$inst getName]]} {
+      return 1
+    }
+  }
+  return 0
+}
 array set trunk_guides {}
 foreach net [$block getNets] {
-  if {![regexp $::eco_trunk_nets [$net getName]]} {
+  if {[$net isSpecial] || ![eco_trunk_net $net]} {
     continue
   }
   set guides {}
@@ -181,7 +205,12 @@ set ::eco_trim_branches {^(hist[0-3]_clk[01]|taps_clk[01]|kstate_clk[01]|eq[0-3]
 # branch read +0.217 ns from the reference, lost its delay cell, and was
 # trimmed to -0.044 ns; no other branch was over the limit. u_code's
 # reference bit, a schedule group since r12, is trimmed with the others.
-set ::eco_late_limit 0.15
+# In r15 the limit was 0.15 ns, and 13 branches between +0.08 and +0.14 ns
+# kept their delay cells; in shift at ss tclk reaches the core tree's mux
+# 0.1 ns after clk_core, so that the latest of them, u_snapshot_gate's at
+# +0.112 ns and 3.476 ns from tclk after the trim round, stood 24 ps from
+# the 3.5 ns insertion limit. At 0.08 ns they are trimmed too.
+set ::eco_late_limit 0.08
 # A delay cell added by the trim must not leave its branch more than
 # 0.05 ns late; the branch then stays early. A delay cell adds at least
 # 0.19 ns at ss, and in r13 one took table_read_data_45 from -0.111 to
