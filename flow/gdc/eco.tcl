@@ -485,12 +485,18 @@ array unset row_cells
 puts "eco: [dict size $abutted] tie cells with a neighbour inside their padding are legalised again"
 
 # Legalise only the new and resized cells
-# Unchanged cells are locked, so that the placement stays as routed.
+# Unchanged cells are locked, so that the placement stays as routed. A cell
+# is unchanged if its name, master and place are: a delay cell that the
+# trim takes out of a late branch and puts in again comes back with the
+# same name and may come back with the same master, but it stands on its
+# driver. Locked there by name and master, five of them overlapped their
+# drivers in a trial of the trim round on r15's routed database
+# (DPL-0033).
 set moved 0
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && [lindex $before($name) 0] eq [[$inst getMaster] getName]
+  if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
       && ![dict exists $abutted $name]} {
     if {[$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
