@@ -134,29 +134,29 @@ foreach net [$block getNets] {
   }
 }
 
-# Keep the clock trunks' global routes
+# Keep the global routes of untouched nets
 # The global router does not hold clock nets to the block's clock layers
 # (met3 and met4): a global route of r14's trimmed database put 9,510 um
 # of met2 guide on the trees' port, head, root and trunk nets. Each round
 # so moved the trunks onto other layers: in r14's repair round 944 um of
 # u_kstate's clk1 trunk went from met4 onto met2, and its leaf buffer's
 # input slew rose from 0.565 ns (the flow's route) to 0.788 ns, over the
-# 0.75 ns limit; the clk_core mux's output came 0.127 ns later, and the
-# latest clk_core flop reached 3.504 ns at ss. The trims of the trim round
-# are also timed on the input's trunks. So a trunk net whose pins this
-# round leaves as they were is routed again within the guides that it had
-# in the input database, and keeps the antenna diodes that served them.
-# The nets below the trunks count too: the mux outputs, the clock gates'
-# outputs and the gate and leaf buffers' nets, down to the kit builder's
-# leaf level. In r15's repair round u_engine/engine_clk (u_engine's clock
-# gate, whose four leaf buffers drive 777 flops) went from 29 to 110 um of
-# met4 with the same pins; the gate's output slew rose from 0.347 to
-# 0.425 ns at ss, its four branches came 0.10 to 0.12 ns later than after
-# the trim round, and their latest flop reached 3.524 ns from tclk in shift,
-# over the 3.5 ns insertion limit.
-set ::eco_trunk_nets {^clock_(port|core|reg)_}
-proc eco_trunk_net {net} {
-  if {[regexp $::eco_trunk_nets [$net getName]]} {
+# 0.75 ns limit. Signal nets move the same way: the scan enable net
+# net11250, a buf_16 with a sink 700 um away, had 596 um of met3 and
+# 399 um of met4 in the flow's route, and 825 um of met1 and 659 um of
+# met2 after r15's trim round; after a trial of the repair round its far
+# pin read 0.87 ns of slew at ss. Clock nets below the trunks too: in
+# r15's repair round u_engine/engine_clk (u_engine's clock gate, whose four
+# leaf buffers drive 777 flops) went from 29 to 110 um of met4 with the
+# same pins, its four branches came 0.10 to 0.12 ns later than after the
+# trim round, and their latest flop reached 3.524 ns from tclk in shift at
+# ss, over the 3.5 ns insertion limit. So every net whose pins this round
+# leaves as they were is routed again within the guides that it had in
+# the input database, and keeps the antenna diodes that served them; only
+# the nets that the round touches get the new global route.
+set ::eco_clock_nets {^clock_(port|core|reg)_}
+proc eco_clock_net {net} {
+  if {[regexp $::eco_clock_nets [$net getName]]} {
     return 1
   }
   foreach iterm [$net getITerms] {
@@ -171,9 +171,9 @@ proc eco_trunk_net {net} {
   }
   return 0
 }
-array set trunk_guides {}
+array set kept_guides {}
 foreach net [$block getNets] {
-  if {[$net isSpecial] || ![eco_trunk_net $net]} {
+  if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} {
     continue
   }
   set guides {}
@@ -182,7 +182,7 @@ foreach net [$block getNets] {
     lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] \
       [$box xMax] [$box yMax] [$guide isCongested] [$guide isJumper] [$guide isConnectedToTerm]]
   }
-  set trunk_guides([$net getName]) $guides
+  set kept_guides([$net getName]) $guides
 }
 
 # Trim the clock branches on the extracted parasitics
@@ -608,26 +608,32 @@ if {$moved == 0 && [dict size $touched] == 0} {
   # every cell and stopped on congestion (GRT-0232).
   repair_antennas -iterations 5 -ratio_margin 30
 
-  # The trunk nets that keep their guides
+  # Nets that keep their guides
   # A net is kept if it is still there, its pins and their cells are
   # unchanged and the input database has guides for it. Diodes that the
   # repair above gave a kept net served the new global route, which is
   # replaced; they come off, and the remaining diodes that bear the
   # repair's names are renamed, as above.
-  set ::eco_kept_trunks {}
-  foreach name [lsort [array names trunk_guides]] {
-    if {[$block findNet $name] eq "NULL"} {
-      puts "eco: trunk net $name is gone"
+  set ::eco_kept_nets {}
+  set gone 0
+  set rerouted 0
+  foreach name [lsort [array names kept_guides]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      incr gone
       continue
     }
-    if {[dict exists $touched $name] || [llength $trunk_guides($name)] == 0} {
-      puts "eco: trunk net $name is routed again from a new global route"
+    if {[dict exists $touched $name] || [llength $kept_guides($name)] == 0} {
+      if {[eco_clock_net $net]} {
+        puts "eco: clock net $name is routed again from a new global route"
+      }
+      incr rerouted
       continue
     }
-    lappend ::eco_kept_trunks $name
+    lappend ::eco_kept_nets $name
   }
   set extra 0
-  foreach name $::eco_kept_trunks {
+  foreach name $::eco_kept_nets {
     set net [$block findNet $name]
     foreach iterm [$net getITerms] {
       set inst [$iterm getInst]
@@ -642,23 +648,23 @@ if {$moved == 0 && [dict size $touched] == 0} {
   if {$extra > 0} {
     foreach inst [$block getInsts] {
       if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2" && [regexp {^ANTENNA_[0-9]+$} [$inst getName]]} {
-        while {[$block findInst eco_${round}_trunk_diode_$renamed] ne "NULL"} {
+        while {[$block findInst eco_${round}_kept_diode_$renamed] ne "NULL"} {
           incr renamed
         }
-        $inst rename eco_${round}_trunk_diode_$renamed
+        $inst rename eco_${round}_kept_diode_$renamed
         incr renamed
       }
     }
   }
-  puts "eco: [llength $::eco_kept_trunks] of [array size trunk_guides] trunk nets keep their guides; $extra new diodes taken off them, $renamed diodes renamed"
-  proc eco_restore_trunk_guides {} {
-    global trunk_guides
+  puts "eco: [llength $::eco_kept_nets] of [array size kept_guides] nets keep their guides, $rerouted take the new global route, $gone are gone; $extra new diodes taken off kept nets, $renamed diodes renamed"
+  proc eco_restore_guides {} {
+    global kept_guides
     set block [ord::get_db_block]
-    foreach name $::eco_kept_trunks {
+    foreach name $::eco_kept_nets {
       set net [$block findNet $name]
       $net clearGuides
       # dbGuide_create puts each new guide first: create them in reverse
-      foreach guide [lreverse $trunk_guides($name)] {
+      foreach guide [lreverse $kept_guides($name)] {
         lassign $guide layer via x0 y0 x1 y1 congested jumper term
         set new [odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
         if {$jumper} {
@@ -682,7 +688,7 @@ if {$moved == 0 && [dict size $touched] == 0} {
     global report_dir round
     set block [ord::get_db_block]
     for {set attempt 1} {1} {incr attempt} {
-      eco_restore_trunk_guides
+      eco_restore_guides
       set start [file size $::env(ECO_LOG)]
       if {![catch {detailed_route -output_drc $report_dir/${round}_route_drc.rpt -verbose 1} message]} {
         return
