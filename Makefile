@@ -183,8 +183,26 @@ eco-rounds:
 	$(call eco_round,repair,$(ECO_WORK)/trim.odb,trim,$(ECO_OUTPUT))
 	$(call eco_extract,$(ECO_OUTPUT),repair)
 	$(call eco_round,report,$(ECO_OUTPUT),repair,)
-	cat $(ECO_WORK)/trim.log $(ECO_WORK)/repair.log $(ECO_WORK)/report.log > $(GDC_BUILD)/logs/5_4_eco.log
+	@if grep -Eq '^after .*(violations [1-9]|setup +-|hold +-)' $(GDC_BUILD)/reports/eco/summary.txt; then \
+	  $(MAKE) --no-print-directory eco-mend ECO_OUTPUT=$(ECO_OUTPUT); \
+	fi
+	cat $(ECO_WORK)/trim.log $(ECO_WORK)/repair.log $$(ls $(ECO_WORK)/report_repair.log $(ECO_WORK)/mend.log 2>/dev/null) \
+	  $(ECO_WORK)/report.log > $(GDC_BUILD)/logs/5_4_eco.log
 	cat $(GDC_BUILD)/reports/eco/summary.txt
+
+# One more repair round when the report round finds a miss
+# The route after the repair round can take a net that the round touched
+# past the repair's margins: a trial of the rounds of b2790bc on r15's
+# routed database left three pins at 0.75 ns of slew at ss.
+.PHONY: eco-mend
+eco-mend:
+	mv $(ECO_OUTPUT) $(ECO_WORK)/repair.odb
+	mv $(basename $(ECO_OUTPUT)).sdc $(ECO_WORK)/repair.sdc
+	mv $(ECO_WORK)/report.log $(ECO_WORK)/report_repair.log
+	sed -i 's/^after         /repair after  /' $(GDC_BUILD)/reports/eco/summary.txt
+	$(call eco_round,mend,$(ECO_WORK)/repair.odb,repair,$(ECO_OUTPUT))
+	$(call eco_extract,$(ECO_OUTPUT),mend)
+	$(call eco_round,report,$(ECO_OUTPUT),mend,)
 
 # Final database, netlist, parasitics and GDS
 $(RESULTS)/6_final.odb: $(STAMPS)/final.hash | $(RESULTS)/5_4_eco.odb

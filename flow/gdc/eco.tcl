@@ -18,8 +18,8 @@ foreach name {ECO_ROUND ECO_INPUT_ODB ECO_SPEF_SLOW ECO_SPEF_FAST GDC_REPORTS GD
   }
 }
 set round $::env(ECO_ROUND)
-if {$round ni {trim repair report}} {
-  puts "eco: ECO_ROUND is $round, not trim, repair or report"
+if {$round ni {trim repair mend report}} {
+  puts "eco: ECO_ROUND is $round, not trim, repair, mend or report"
   exit 1
 }
 if {$round ne "report"} {
