@@ -46,44 +46,37 @@ DR-8   medium    No minimum epoch length.                        EPOCH_LEN clamp
                                                                  counted.
 DR-9   high      In shift one tclk spans two unbalanced trees.   Clock muxes side by side near the die centre;   clocks in shift (port-register skew  shown
                                                                  both trees to one insertion target.             passes); clock-tree check in shift,
-                                                                                                                 r09: skew 0.40 ns at ss; r13: skew
-                                                                                                                 0.43 ns at ss; r14: skew 0.43 ns at
-                                                                                                                 ss; r15: skew 0.48 ns at ss
+                                                                                                                 r09: skew 0.40 ns at ss; r13 and
+                                                                                                                 r14: 0.43 ns; r15: 0.48 ns; r16:
+                                                                                                                 0.37 ns at ss
 DR-10  high      The macro rows did not fit the 48% core.        25 um edge and 40 um inner channels; core       r03 and ``make floorplan-check``     shown
                                                                  recomputed from the synthesised area.
 DR-11  high      Ripple adders miss the period.                  Parallel-prefix adders, carry-save FIR,         placed timing at ss, r03             shown
                                                                  pipelined engines.
-DR-12  medium    Insertion delay at its 3.5 ns limit.            Tree target 3.0 ns, muxes near the centre.      clock-tree check on the routed       failing
+DR-12  medium    Insertion delay at its 3.5 ns limit.            Tree target 3.0 ns, muxes near the centre.      clock-tree check on the routed       shown
                                                                                                                  database, r09: 3.36 ns clk_core,
                                                                                                                  3.41 ns tclk, 3.35 ns hclk at ss;
-                                                                                                                 r12: tclk 3.54 ns (one branch);
-                                                                                                                 r13: tclk 3.503 ns at u_kstate's
-                                                                                                                 read data; r14: clk_core 3.504 ns
-                                                                                                                 in func at ss, its port trunk
-                                                                                                                 rerouted on met1 and met2 by the
-                                                                                                                 ECO; tclk 3.473 ns; r15: clk_core
-                                                                                                                 3.413 ns in func, the trunks held
-                                                                                                                 through the ECO; tclk 3.524 ns in
-                                                                                                                 shift at ss
+                                                                                                                 r12 to r15: missed by 3 to 43 ps at
+                                                                                                                 ss (see their records); r16: tclk
+                                                                                                                 3.452 ns in shift, clk_core 3.338
+                                                                                                                 ns and hclk 3.288 ns in func at ss
 DR-13  medium    One column of skew offsets cannot hold at       ss, tt and ff columns from one tree.            schedule check on the routed         shown
                  every corner.                                                                                   database, r09: every entry within
                                                                                                                  0.128 ns (limit 0.2 ns); r12: all
                                                                                                                  22 within 0.142 ns; r13:
                                                                                                                  table_read_data +0.202 ns at ss;
-                                                                                                                 r14: all 22 within 0.200 ns at ss,
-                                                                                                                 tt and ff; r15: the same
+                                                                                                                 r14 to r16: all 22 within 0.200 ns
+                                                                                                                 at ss, tt and ff
 DR-14  medium    The placement gate planned a missed clock.      Trial gate -0.67 ns; 0 ns before the first      placed timing report at ss, r03      shown
                                                                  tree.
-RV-1   high      The tree's latency budget lay below the kit's   Budget rebuilt from the ss Liberty with the 5%  tree-stage latency table and the     failing
+RV-1   high      The tree's latency budget lay below the kit's   Budget rebuilt from the ss Liberty with the 5%  tree-stage latency table and the     shown
                  own cell delays. At ss the mux2_4 takes 0.42    derate: mean 2.7 ns, spread within 0.45 ns a    clock-tree check of r09: every
-                 ns and the sdlclkp_4 0.42 to 0.52 ns, so the    tree, no arrival past 3.5 ns with its offset;   arrival under 3.42 ns at ss; r13:
-                 mean lands near 3.3 ns and no late offset fits  muxes at the core centre.                       tclk 3.503 ns at u_kstate's read
-                 under 3.5 ns.                                                                                   data; r14: clk_core 3.504 ns in
-                                                                                                                 func at ss after the ECO's route of
-                                                                                                                 its port trunk, tclk 3.473 ns in
-                                                                                                                 shift; r15: clk_core 3.413 ns in
-                                                                                                                 func, tclk 3.524 ns in shift at ss,
-                                                                                                                 its port path slower than clk_core's
+                 ns and the sdlclkp_4 0.42 to 0.52 ns, so the    tree, no arrival past 3.5 ns with its offset;   arrival under 3.42 ns at ss; r13 to
+                 mean lands near 3.3 ns and no late offset fits  muxes at the core centre.                       r15: missed by 3 to 24 ps at ss;
+                 under 3.5 ns.                                                                                   r16: tclk 3.452 ns in shift at ss,
+                                                                                                                 the unscheduled flops' means 3.19
+                                                                                                                 to 3.30 ns at ss (designed 2.7 ns),
+                                                                                                                 spread 0.37 ns
 RV-2   high      In shift both trees are tclk. Trees 0.3 ns      Mean arrivals of the two trees from tclk        clock-tree check in shift at ss, tt  shown
                  apart, each with its own spread, give 0.71 ns   within 0.1 ns at ss; ungated taps get a delay   and ff, r09: skew 0.40 ns ss
                  of skew; ungated taps arrive 0.42 ns early.     matched to the clock gate.
@@ -91,7 +84,7 @@ RV-3   medium    A schedule read off the built tree cannot hold  ss offsets desi
                  200 ps. Routing moved r05's offsets by up to    ff columns from each built branch; scheduled    database at ss, tt and ff, r09: all
                  0.323 ns, and a fixed ff/ss ratio (0.34 to      groups on leaves of their own; re-timing after  21 within 0.2 ns; r13:
                  0.58 in r05) misses by up to 0.48 ns at a 2.0   global and detailed route; trim to 0.1 ns by    table_read_data +0.202 ns at ss;
-                 ns offset.                                      ECO.                                            r14 and r15: all 22 within 0.200 ns
+                 ns offset.                                      ECO.                                            r14 to r16: all 22 within 0.200 ns
 RV-4   high      Ending chains at the north window by location   Chains stay within one tree (chain 0: register  ``make floorplan-check``; scan       shown
                  alone puts tails on register-tree and crossing  flops, one lockup latch, core flops); tails on  flush of the final netlist; func
                  flops; a scan_out launched by hclk misses       unscheduled, non-crossing core flops within     budgets on scan_out in r06's

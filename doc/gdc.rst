@@ -928,6 +928,20 @@ the 154 trunk nets changed their met1 and met2 wire by more than 50 um
 through the ECO (r14: 23), no pin was over the slew limit, and clk_core's
 latest flop in func at ss came at 3.413 ns (r14: 3.504 ns).
 
+The clock nets below the trunks moved the same way. In run r15's repair
+round the output of u_engine's clock gate went from 29 to 110 um of met4
+with the same pins, and the gate's four branches came 0.10 to 0.12 ns
+later, so that tclk reached 3.524 ns in shift at ss. Since 794421f every
+clock net down to the kit builder's leaf level keeps its guides when its
+pins are unchanged, and an unscheduled branch more than 0.08 ns after the
+core tree's mean on the routed parasitics (0.15 ns before) loses its delay
+cells and is trimmed again. In run r16 tclk's latest flop in shift at ss
+came at 3.452 ns, clk_core's in func at 3.338 ns, and the spread of the
+unscheduled flops at ss was 0.371 ns. Since b2790bc every net whose pins a
+round leaves unchanged keeps its guides, because r16's ECO had put a scan
+enable net with a sink 970 um from its driver on met1 and met2 (0.872 ns
+of slew at ss, against 0.523 ns in the flow's route).
+
 Latency budget
 --------------
 

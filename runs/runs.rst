@@ -34,11 +34,14 @@ whose checkout moved to 9accccb before its ECO read ``eco.tcl`` and to
 caae89c before its sign-off run (see its record); its tree and routed
 databases are r14's, its figures are sign-off's, which gave SIGNOFF PASS,
 and one own check missed by 24 ps.
+r16 is one clean ``make signoff`` at 794421f; its figures are sign-off's,
+which gave SIGNOFF FAIL on electrical (one scan enable pin at 0.872 ns of
+slew at ss), while every own check passed.
 
 Area is the standard-cell area at the stage reached, without macros, tap,
 fill or decap cells: r02 and r03 from the floorplan check of the placed
 database, r04 from the flow's design area after the tree less the tap
-cells, r05, r06, r09, r11, r12, r13 and r14 from sign-off's cell_area_um2. r01
+cells, r05, r06, r09 and r11 to r16 from sign-off's cell_area_um2. r01
 has only its synthesised area, marked (s).
 
 =====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========  ===========
@@ -58,4 +61,5 @@ r12    3d3244e      GDS        4         +0.242     0.000       +0.128    0     
 r13    94272e2      GDS        4         +0.089     0.000       +0.136    0      0              83,796      962,846
 r14    9c6defb      GDS        4         +0.163     0.000       +0.135    0      0              83,796      962,811
 r15    caae89c      GDS        4         +0.139     0.000       +0.130    0      0              83,779      962,835
+r16    794421f      GDS        4         +0.110     0.000       +0.145    0      0              83,831      963,690
 =====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========  ===========

@@ -14,15 +14,14 @@ The block is flat, in sky130hd, at 75 MHz (clk_core, 13.333 ns) at
 ss_100C_1v60, with six kit SRAM macros, three clocks (clk_core, hclk,
 tclk) and two modes (func, shift).
 
-![Layout of run r15](runs/r15/layout_small.png)
+![Layout of run r16](runs/r16/layout_small.png)
 
-The block is not signed off. Run r15 (`runs/r15.rst`), one `make
-signoff` run from a checkout that moved from e014b87 to caae89c while it
-ran (before each changed file was read), gives SIGNOFF PASS: all 30
-checks of the sign-off command pass. Of the project's own checks, one
-misses: the insertion delay of tclk in shift at ss, 3.524 ns against
-3.5 ns, since tclk's path to the core mux is about 0.11 ns slower than
-clk_core's (func at ss is 3.413 ns). It stands as the one row of
+The block is not signed off. Run r16 (`runs/r16.rst`), one `make
+signoff` of a clean checkout of 794421f, gives SIGNOFF FAIL on one check:
+electrical, where one scan enable pin reads 0.872 ns of slew at ss
+against 0.75 ns. The other 29 checks of the sign-off command pass, and so
+does every check of the project's own, the insertion delay included
+(3.452 ns in shift at ss). The slew miss stands as the one row of
 `signoff/pending`. Release 1.0 has not been made (see Release).
 
 ## RTL freeze
@@ -34,35 +33,35 @@ report, review or failing test behind it.
 
 ## Targets and results
 
-Function and layout figures are from run r15 (`runs/r15.rst`), one `make
-signoff` whose checkout ended at caae89c, with sign-off's extraction of
-each corner for the project's own checks (reports in `runs/r15/checks/`).
+Function and layout figures are from run r16 (`runs/r16.rst`), one `make
+signoff` of a clean checkout of 794421f, with sign-off's extraction of
+each corner for the project's own checks (reports in `runs/r16/checks/`).
 
-| Target | Requirement | Measured (r15) | Where | State |
+| Target | Requirement | Measured (r16) | Where | State |
 |---|---|---|---|---|
 | Throughput | 4 complex samples per clk_core cycle | 4.0 (`FIGURE samples_per_cycle`, workload run) | signoff bench | met |
 | Bench | every run passes on RTL | 17 of 17 items | signoff bench | met |
 | Coverage | 90% lines and branches | 98.2% lines, 97.6% branches | signoff coverage | met |
 | Mutants | 85% of 30, 70% of 20 control | 100% of 30, 100% of 20 control | signoff mutants | met |
-| Setup | 0 ns, both modes, ss, tt, ff | +0.139 ns worst (func, ss, u_code's reference bit to lane 2's correlator) | signoff slack | met |
-| Hold | 0 ns, both modes, ss, tt, ff | +0.130 ns worst (ff) | signoff slack | met |
-| Electrical | 0.75 ns slew, Liberty capacitance | no pin over at any corner; worst slew at ss 0.311 ns (an SRAM address pin) | signoff electrical | met |
-| Clocks | clock-pin slew 150 ps at tt, port-register skew 0.5 ns func, 1.2 ns shift | all 13 items pass; clock-pin slew 137.1 ps at tt, port-register skew 0.170 ns func, 0.357 ns shift | signoff clocks | met |
+| Setup | 0 ns, both modes, ss, tt, ff | +0.110 ns worst (func, ss, u_kalman's predicted_q[1] to bias_out[11]) | signoff slack | met |
+| Hold | 0 ns, both modes, ss, tt, ff | +0.145 ns worst (ff) | signoff slack | met |
+| Electrical | 0.75 ns slew, Liberty capacitance | one pin over at ss in both modes: u_epoch/stat_dirty_count[2]'s scan enable at 0.872 ns; none at tt and ff | signoff electrical | missed |
+| Clocks | clock-pin slew 150 ps at tt, port-register skew 0.5 ns func, 1.2 ns shift | all 13 items pass; clock-pin slew 136.4 ps at tt, port-register skew 0.153 ns func, 0.317 ns shift | signoff clocks | met |
 | Utilization at the floorplan | 48% (synthesised cells plus macros over core) | 48.00% | `make check-utilization` | met |
 | Die area | at most 4,863,000 um2 | 4,862,764 um2 | signoff goals | met |
-| Placed instances | about 39,000 (estimate) | 83,779 routed (N_TAPS = 4) | signoff placement | see Sizing |
-| Scan chains | 8, within 10%, lockup latch, no chain ending on a synchroniser's first stage, heads near scan_in, tails near scan_out | 8 chains of 1,146 to 1,147 flops; one lockup latch; heads 338 to 351 um from scan_in, tails 180 to 235 um from the north window (the floorplan check of r09's placement, which r15 shares); flush passes on r15's final netlist and fails on a broken chain | `make scan-flush`, `make check-scan_balance` | met |
-| Clock muxes | side by side at the core centre | at the core centre | r15 | met |
-| Insertion delay | at most 3.5 ns, both modes, every corner | tclk 3.524 ns in shift at ss (u_kalman's quadrature_q[1]); clk_core 3.413 ns and hclk 3.387 ns in func at ss; at most 1.91 ns at tt and ff | `make check-clock_tree` | missed |
-| Skew among unscheduled flops | at most 0.6 ns | 0.476 ns ss, 0.284 ns tt, 0.200 ns ff | `make check-clock_tree` | met |
+| Placed instances | about 39,000 (estimate) | 83,831 routed (N_TAPS = 4) | signoff placement | see Sizing |
+| Scan chains | 8, within 10%, lockup latch, no chain ending on a synchroniser's first stage, heads near scan_in, tails near scan_out | 8 chains of 1,146 to 1,147 flops; one lockup latch; heads 338 to 351 um from scan_in, tails 180 to 235 um from the north window (the floorplan check of r09's placement, which r16 shares); flush passes on r16's final netlist and fails on a broken chain | `make scan-flush`, `make check-scan_balance` | met |
+| Clock muxes | side by side at the core centre | at the core centre | r16 | met |
+| Insertion delay | at most 3.5 ns, both modes, every corner | tclk 3.452 ns in shift at ss; clk_core 3.338 ns and hclk 3.288 ns in func at ss; at most 1.91 ns at tt and ff | `make check-clock_tree` | met |
+| Skew among unscheduled flops | at most 0.6 ns | 0.371 ns ss, 0.257 ns tt, 0.185 ns ff | `make check-clock_tree` | met |
 | Skew schedule | offsets within 2.0 ns, routed within 200 ps | all 22 entries within 0.200 ns of their corner's column at ss, tt and ff | `make check-skew_schedule` | met |
-| Hold buffers | under 8% of cell area | 0.25% | `make check-hold_buffers` | met |
-| Global route | no overflow | 0 | r15 | met |
+| Hold buffers | under 8% of cell area | 0.36% | `make check-hold_buffers` | met |
+| Global route | no overflow | 0 | r16 | met |
 | Detailed route | clean | every routing rule passes in sign-off's check | signoff routing | met |
 | Antennas | none | none | signoff antenna | met |
 | DRC and LVS | clean | both clean | signoff drc, lvs | met |
 | Static IR drop | 3% per rail, 10 mW per SRAM | 0.388% (6.98 mV), fed at the 146 met5 strap ends of each rail (typical SRAM views: estimate) | signoff ir | met |
-| Power | (reported) | 172.4 mW, SRAMs at 10 mW each (estimate) | signoff power | \- |
+| Power | (reported) | 172.3 mW, SRAMs at 10 mW each (estimate) | signoff power | \- |
 | Four-state reset | no control output unknown after reset | passes on the synthesised and final netlists; fails on its bad input | `make four-state` | met |
 
 ## Sizing and outline
@@ -112,7 +111,7 @@ You need these tools, as installed on the project's machines:
 | `make cts` | Clock trees, timing repair, reports, the latency table, the clock-tree picture and the written skew schedule |
 | `make grt` | Global route with repair and antenna repair |
 | `make route` | Detailed route and filler cells |
-| `make eco` | Two rounds on the routed database, each on parasitics extracted with the kit's rules in sessions of their own: the schedule's groups and the register tree trimmed again (an unscheduled branch more than 0.15 ns late loses the tree stage's delay cells in front of it, and a delay cell that the trim adds may leave its branch at most 0.05 ns late), electrical repair, a buffer beside each SRAM pin at 70% of its slew or capacitance limit or more (a buffered input's net loses the antenna diodes that served the SRAM pin), setup and hold repair, and a new route; then a report on the result's parasitics (`build/gdc/reports/eco/summary.txt`) |
+| `make eco` | Two rounds on the routed database, each on parasitics extracted with the kit's rules in sessions of their own: the schedule's groups and the register tree trimmed again (an unscheduled branch more than 0.08 ns late loses the tree stage's delay cells in front of it and is trimmed too, and a delay cell that the trim adds may leave its branch at most 0.05 ns late), electrical repair, a buffer beside each SRAM pin at 70% of its slew or capacitance limit or more (a buffered input's net loses the antenna diodes that served the SRAM pin), setup and hold repair, and a new route in which every net that the round left unchanged keeps its input guides; then a report on the result's parasitics (`build/gdc/reports/eco/summary.txt`), and one more repair round and report when that report finds a miss |
 | `make final` | Final database, netlist, parasitics, GDS, reports and pictures |
 | `make signoff` | Everything above, then a whole `signoff run`, the scan flush and its fault, the own checks and their faults, the hand-off views and their faults, and the four-state check and its fault |
 | `make checks` | The own checks on the routed design, with sign-off's extraction of each corner when it exists (else the flow's SPEF), failing on any net with a load left without parasitics: utilization by the specification's definition, insertion delay and skew in both modes at three corners, the skew schedule against the routed arrivals, hold-buffer area, chain balance |
@@ -159,43 +158,39 @@ Closed:
 - Floorplan: SRAM edges on the gcell grid, u_taps and u_kstate facing the
   core (chosen by a global route of both, `runs/floorplan_study.rst`), local
   ties for constant SRAM inputs. Global route with no overflow (r06 to
-  r15).
-- The sign-off command passes on r15 (SIGNOFF PASS, 30 checks,
-  `runs/r15/signoff_run.txt`): setup and hold in both modes at every
-  corner, electrical, clocks, antennas, routing rules, DRC, LVS, IR drop,
-  power, equivalence, gate-level simulation, crossings, bench, coverage,
-  mutants, goals, and the record of figures (`runs/signoff.csv`, written by
-  r12's sign-off run; r15's figures lie within its 2%). It passed on r13
-  too.
+  r16).
+- Every check of the sign-off command but electrical passes on r16
+  (`runs/r16/signoff_run.txt`): setup and hold in both modes at every
+  corner, clocks, antennas, routing rules, DRC, LVS, IR drop, power,
+  equivalence, gate-level simulation, crossings, bench, coverage, mutants,
+  goals, and the record of figures (`runs/signoff.csv`, written by r12's
+  sign-off run; r16's figures lie within its 2%). The whole command passed
+  on r13 and r15.
 - Clock trees built by script: skew under 0.6 ns at ss, tt and ff after
-  routing (r09, r12 to r15). Each SRAM clock pin has a clkbuf_16 leaf,
+  routing (r09, r12 to r16). Each SRAM clock pin has a clkbuf_16 leaf,
   whose gate area keeps most antenna diodes off its up to 2 mm trunk
   (r11's clkbuf_4 leaf drew 40, and the wire went half onto met1 and
   met2); trunks over 1.5 mm hang on the head buffer.
-- The ECO routes a clock trunk whose pins a round leaves unchanged within
-  the guides of the round's input (since e014b87): the global router does
-  not hold clock nets to met3 and met4, and r14's ECO had moved 944 um of
-  u_kstate's clk1 trunk onto met2 (0.788 ns of slew at ss) and made
-  clk_core 0.11 ns later. In r15, 2 of 154 trunk nets changed their met1
-  and met2 wire by more than 50 um (r14: 23), no pin is over the slew
-  limit, and clk_core's latest flop in func at ss is at 3.413 ns (r14
-  3.504 ns).
-- The ECO takes the tree stage's delay cells out of an unscheduled branch
-  that routes more than 0.15 ns late (r12's insertion miss, gone in r13),
-  and since 5d29a62 keeps a branch early rather than let an added delay
-  cell leave it more than 0.05 ns late (every skew-schedule entry within
-  0.2 ns in r14 and r15).
-- u_code's reference bit, broadcast to the four correlators, is clocked
-  early by the skew schedule: r11's only setup miss (-0.022 ns) is
-  +0.139 ns in r15, its worst path.
+- Insertion delay at most 3.5 ns in both modes at every corner (r16:
+  3.452 ns in shift at ss). The ECO routes a clock net whose pins a round
+  leaves unchanged within the guides of the round's input, from the port
+  trunks down to the kit builder's leaf level (since 794421f): the global
+  router does not hold clock nets to met3 and met4, and r15's repair round
+  had moved u_engine's clock gate output onto 110 um of met4 (29 before),
+  which made four branches 0.11 ns later and tclk's latest flop 3.524 ns.
+  The ECO also takes the tree stage's delay cells out of an unscheduled
+  branch that routes more than 0.08 ns late (0.15 ns up to r15) and trims
+  it again, and keeps a branch early rather than let an added delay cell
+  leave it more than 0.05 ns late (every skew-schedule entry within 0.2 ns
+  in r14 to r16).
 - Scan: eight chains within one flop of each other, one lockup latch, heads
-  beside scan_in and tails near the north window. The flush passes on r15's
+  beside scan_in and tails near the north window. The flush passes on r16's
   final netlist and fails on its bad input.
-- Hold-buffer area 0.25% (r15).
+- Hold-buffer area 0.36% (r16).
 - Hand-off views: `make views` built the GDS, LEF abstract, Liberty models
   (func at ss, tt, ff; shift at ss, ff, each corner in a session of its
   own), netlist, SPEF, integration SDCs and routed skew schedule from
-  r15's final database, and each view check passed and failed on its bad
+  r16's final database, and each view check passed and failed on its bad
   view.
 - The own clock checks read sign-off's extraction of each corner and fail
   on a SPEF that leaves nets with loads unannotated.
@@ -204,21 +199,22 @@ Closed:
 
 Open, and why:
 
-- Insertion delay in shift at ss: tclk reaches
-  u_engine/u_kalman/quadrature_q[1] at 3.524 ns against 3.5 ns (own row in
-  `signoff/pending`). tclk's path to the core mux is slower than
-  clk_core's: its port buffer output is 0.06 ns later at ss, and the
-  unscheduled flops' mean is 3.314 ns in shift against 3.206 ns in func.
-  r13 had the same gap and missed by 3 ps; r14's ECO had slowed clk_core's
-  port trunk by as much, which hid it. Fixes to try are in r15's record:
-  a faster tclk port path to the mux, and the latest core-tree branches
-  brought toward the mean.
-- r15 is not one `make signoff` of one clean checkout: it started from
-  e014b87, and its checkout moved to 9accccb during the detailed route
-  (the ECO's tie-cell step, found by a trial) and to caae89c during the
-  ECO (`signoff/pending` emptied). Every file that it read was caae89c's
-  at the time it was read, and its tree and routed databases equal r14's
-  byte for byte.
+- Electrical at ss, in r16: the scan enable pin of
+  u_epoch/stat_dirty_count[2] reads 0.872 ns of slew against 0.75 ns (row
+  in `signoff/pending`). Its net, a buf_16 with one sink 970 um away, had
+  met3 and met4 in the flow's route (0.523 ns), but each ECO round tears
+  up every wire and routes again from a new global route of every net,
+  which put it on met1 and met2. Since b2790bc every net that a round
+  leaves unchanged keeps its input guides; a trial of that ECO on r16's
+  routed database (the same as r15's) kept the net on met3 and met4
+  (0.537 ns), but left three pins of a net that its repair round had
+  touched at 0.75 ns and setup at +0.040 ns on the ECO's extraction. Since
+  802db0f the ECO runs one more repair round when its report finds a miss;
+  see r16's record for its trial. None of this has run in a clean
+  `make signoff` yet.
+- The repair round of r16 left the net above at 0.635 ns on the trimmed
+  database, over the 0.5625 ns that its 25% slew margin aims at, without
+  repairing it; why is not known.
 - The placed count is about twice the first estimate (see Sizing).
 - `make lvs` of the kit flow does not work as installed; LVS is left to
   `signoff`.
@@ -227,8 +223,6 @@ Open, and why:
 
 Release 1.0 has not been made. It needs one `make signoff` of a clean
 checkout of the release commit with every check passing, the project's
-own included, and the `signoff run --release` after it. r15's sign-off
-run passed, and the `signoff run --release` that followed it on r15's
-database gave SIGNOFF PASS too (`runs/r15/signoff_release.txt`), but one
-own check misses (insertion delay in shift at ss) and r15's checkout
-moved while it ran (above), so no release is named.
+own included, and the `signoff run --release` after it. r16 is one clean
+`make signoff`, and every own check passes on it, but the sign-off
+command fails on electrical, so no release is named.
