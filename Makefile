@@ -191,9 +191,10 @@ eco-rounds:
 	cat $(GDC_BUILD)/reports/eco/summary.txt
 
 # One more repair round when the report round finds a miss
-# The route after the repair round can take a net that the round touched
-# past the repair's margins: a trial of the rounds of b2790bc on r15's
-# routed database left three pins at 0.75 ns of slew at ss.
+# The report round reads the route that followed the repair, and the repair
+# leaves some nets between its slew margin and the limit: a trial of the
+# rounds of b2790bc on r15's routed database ended with three pins of one
+# net at 0.75 ns of slew at ss, 0.749 ns after the trim round already.
 .PHONY: eco-mend
 eco-mend:
 	mv $(ECO_OUTPUT) $(ECO_WORK)/repair.odb

@@ -83,9 +83,12 @@ worktree of its own, on 7 threads beside r16.
    met4 (603 and 381 um after the trim round), and its far pin read
    0.517 ns after the trim round and 0.537 ns at the end. The latest flop
    in shift at ss was at 3.440 ns. The report round read setup +0.040 ns
-   at ss, hold +0.142 ns at ff, and three pins of one net at 0.75 ns of
-   slew (``g_lane[2].u_eq/g_fir[1].u_tree``, a net that the repair round
-   had touched and so routed from the new global route).
+   at ss, hold +0.142 ns at ff, and three pins of one net at 0.752 ns of
+   slew (an xor3_1 in ``g_lane[2].u_eq/g_fir[1].u_tree`` that drives two
+   cells 180 um away). The net kept its cells and guides; it read
+   0.749 ns after the trim round too, and 0.749 ns in r16's sign-off,
+   which passed it. The repair round's ``repair_design`` left it, as it
+   left ``net11250`` in r16, although both are over its 25% margin.
 
 The ECO
 =======
@@ -156,9 +159,9 @@ known.
 
 The fix keeps the input guides of every net whose pins a round leaves
 unchanged, not only those of the clock nets (b2790bc), so that only the
-nets that the round touches get the new global route (trial 3). Since a
-touched net can still route past the repair's margin, 802db0f runs one
-more repair round (mend) when the report round finds a slew,
+nets that the round touches get the new global route (trial 3). Since the
+repair leaves some nets between its margin and the limit, 802db0f runs
+one more repair round (mend) when the report round finds a slew,
 capacitance, setup or hold miss (trial 4).
 
 Own checks

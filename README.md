@@ -207,14 +207,15 @@ Open, and why:
   which put it on met1 and met2. Since b2790bc every net that a round
   leaves unchanged keeps its input guides; a trial of that ECO on r16's
   routed database (the same as r15's) kept the net on met3 and met4
-  (0.537 ns), but left three pins of a net that its repair round had
-  touched at 0.75 ns and setup at +0.040 ns on the ECO's extraction. Since
+  (0.537 ns), but ended with three pins of one net at 0.752 ns (0.749 ns
+  in r16, which passed) and setup at +0.040 ns on the ECO's extraction. Since
   802db0f the ECO runs one more repair round when its report finds a miss;
   see r16's record for its trial. None of this has run in a clean
   `make signoff` yet.
-- The repair round of r16 left the net above at 0.635 ns on the trimmed
-  database, over the 0.5625 ns that its 25% slew margin aims at, without
-  repairing it; why is not known.
+- The ECO's `repair_design` leaves some nets between the 0.5625 ns that
+  its 25% slew margin aims at and the 0.75 ns limit: r16's repair round
+  left the net above at 0.635 ns, and an xor3_1's net in lane 2's FIR at
+  0.749 ns; why is not known.
 - The placed count is about twice the first estimate (see Sizing).
 - `make lvs` of the kit flow does not work as installed; LVS is left to
   `signoff`.
