@@ -450,6 +450,76 @@ proc eco_buffer_macro_pins {} {
 # and the route then read -0.057 ns, on the broadcast of u_code's
 # reference bit to lane 2's correlator.
 repair_design -slew_margin 25 -cap_margin 15
+
+# Upsize the drivers of loads left over the slew margin
+# repair_design leaves some loads between its margin and the limit. On the
+# trimmed database of a trial of b2790bc, after repair_design, the two
+# loads of an xor3_1 in lane 2's FIR, 180 um away, read 0.749 ns at ss, and
+# the route that followed took them to 0.752 ns; r16's repair round left
+# net11250's far load at 0.635 ns. The driver of each such load goes up
+# one drive strength in its family.
+proc eco_upsize_drivers {} {
+  lassign [eco_macro_limits] cap_limit slew_limit
+  set margin_limit [expr {$slew_limit * 0.75}]
+  set_max_transition $margin_limit [current_design]
+  set report [sta::with_output_to_variable text {report_check_types -max_slew -violators}]
+  set_max_transition $slew_limit [current_design]
+  set drivers [dict create]
+  foreach line [split $text \n] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+      continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+      continue
+    }
+    foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"] {
+      set inst [get_cells -of_objects $driver]
+      dict set drivers [get_full_name $inst] $inst
+    }
+  }
+  set upsized 0
+  set kept 0
+  dict for {inst_name inst} $drivers {
+    set master [get_full_name [get_lib_cells -of_objects $inst]]
+    set master [lindex [split $master /] end]
+    if {[string match *clk* $master] || [string match *dlclkp* $master]
+        || ![regexp {^(.*_)([0-9]+)$} $master -> family drive]} {
+      incr kept
+      continue
+    }
+    set next ""
+    foreach candidate [get_lib_cells -quiet */${family}*] {
+      set name [lindex [split [get_full_name $candidate] /] end]
+      if {[string first $family $name] != 0 || ![string is integer -strict [string range $name [string length $family] end]]} {
+        continue
+      }
+      set size [string range $name [string length $family] end]
+      if {$size <= $drive} {
+        continue
+      }
+      set banned 0
+      foreach pattern $::env(DONT_USE_CELLS) {
+        if {[string match $pattern $name]} {
+          set banned 1
+        }
+      }
+      if {!$banned && ($next eq "" || $size < [lindex $next 1])} {
+        set next [list $name $size]
+      }
+    }
+    if {$next eq ""} {
+      puts "eco: $inst_name ($master) drives a load over [format %.3f $margin_limit] ns and has no larger size"
+      incr kept
+      continue
+    }
+    replace_cell $inst [lindex $next 0]
+    puts "eco: $inst_name upsized from $master to [lindex $next 0]"
+    incr upsized
+  }
+  puts "eco: $upsized drivers of loads over [format %.3f $margin_limit] ns upsized, $kept left"
+}
+eco_upsize_drivers
 eco_buffer_macro_pins
 repair_timing -setup -setup_margin 0.05 -skip_pin_swap -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
