@@ -89,6 +89,20 @@ worktree of its own, on 7 threads beside r16.
    0.749 ns after the trim round too, and 0.749 ns in r16's sign-off,
    which passed it. The repair round's ``repair_design`` left it, as it
    left ``net11250`` in r16, although both are over its 25% margin.
+4. 802db0f, the mend round alone on trial 3's final database: its
+   ``repair_design`` repaired 52 nets, but it was stopped during its
+   detailed route, once a session of the same calls on trial 3's trimmed
+   database had shown that ``repair_design`` leaves the xor3_1's loads at
+   0.749 ns (on the extraction, and 0.646 ns on the placement estimate).
+5. 8d0c12b, the repair round alone on trial 3's trimmed database, on 14
+   threads: after ``repair_design`` the new step upsized 16 drivers of
+   loads over 0.5625 ns (the xor3_1 to xor3_2, two maj3_1, twelve buf_6
+   and buf_8 repeaters) and left 34 that have no larger size in their
+   family. The report round read no slew or capacitance miss, hold
+   +0.141 ns at ff, and setup -0.025 ns at ss (TNS -0.026 ns) on the
+   broadcast of u_code's reference bit to
+   ``g_lane[2].u_corr/short_sum_q[276]``, the path that r11 missed by
+   0.022 ns and that the ECO's route moves by about 0.05 ns.
 
 The ECO
 =======
@@ -162,7 +176,9 @@ unchanged, not only those of the clock nets (b2790bc), so that only the
 nets that the round touches get the new global route (trial 3). Since the
 repair leaves some nets between its margin and the limit, 802db0f runs
 one more repair round (mend) when the report round finds a slew,
-capacitance, setup or hold miss (trial 4).
+capacitance, setup or hold miss, and 8d0c12b upsizes the driver of each
+load still over 75% of the limit after ``repair_design`` (trials 4 and
+5). None of these has run in a clean ``make signoff``.
 
 Own checks
 ==========
@@ -193,3 +209,8 @@ Still open
 
 - Electrical at ss: one scan enable pin at 0.872 ns of slew (limit
   0.75 ns), in ``signoff/pending``; cause and fix above.
+- The ECO of 8d0c12b ended trial 5's repair round at -0.025 ns of setup
+  on the ECO's extraction; in a full run its mend round would repair and
+  route again, which no trial has finished yet.
+- Why ``repair_design`` leaves loads between its margin and the limit is
+  not known; the upsizing step stands in for it.

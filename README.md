@@ -111,7 +111,7 @@ You need these tools, as installed on the project's machines:
 | `make cts` | Clock trees, timing repair, reports, the latency table, the clock-tree picture and the written skew schedule |
 | `make grt` | Global route with repair and antenna repair |
 | `make route` | Detailed route and filler cells |
-| `make eco` | Two rounds on the routed database, each on parasitics extracted with the kit's rules in sessions of their own: the schedule's groups and the register tree trimmed again (an unscheduled branch more than 0.08 ns late loses the tree stage's delay cells in front of it and is trimmed too, and a delay cell that the trim adds may leave its branch at most 0.05 ns late), electrical repair, a buffer beside each SRAM pin at 70% of its slew or capacitance limit or more (a buffered input's net loses the antenna diodes that served the SRAM pin), setup and hold repair, and a new route in which every net that the round left unchanged keeps its input guides; then a report on the result's parasitics (`build/gdc/reports/eco/summary.txt`), and one more repair round and report when that report finds a miss |
+| `make eco` | Two rounds on the routed database, each on parasitics extracted with the kit's rules in sessions of their own: the schedule's groups and the register tree trimmed again (an unscheduled branch more than 0.08 ns late loses the tree stage's delay cells in front of it and is trimmed too, and a delay cell that the trim adds may leave its branch at most 0.05 ns late), electrical repair, then the driver of each load still over 75% of the slew limit one drive strength up, a buffer beside each SRAM pin at 70% of its slew or capacitance limit or more (a buffered input's net loses the antenna diodes that served the SRAM pin), setup and hold repair, and a new route in which every net that the round left unchanged keeps its input guides; then a report on the result's parasitics (`build/gdc/reports/eco/summary.txt`), and one more repair round and report when that report finds a miss |
 | `make final` | Final database, netlist, parasitics, GDS, reports and pictures |
 | `make signoff` | Everything above, then a whole `signoff run`, the scan flush and its fault, the own checks and their faults, the hand-off views and their faults, and the four-state check and its fault |
 | `make checks` | The own checks on the routed design, with sign-off's extraction of each corner when it exists (else the flow's SPEF), failing on any net with a load left without parasitics: utilization by the specification's definition, insertion delay and skew in both modes at three corners, the skew schedule against the routed arrivals, hold-buffer area, chain balance |
@@ -210,12 +210,16 @@ Open, and why:
   (0.537 ns), but ended with three pins of one net at 0.752 ns (0.749 ns
   in r16, which passed) and setup at +0.040 ns on the ECO's extraction. Since
   802db0f the ECO runs one more repair round when its report finds a miss;
-  see r16's record for its trial. None of this has run in a clean
-  `make signoff` yet.
+  since 8d0c12b the driver of each load still over 75% of the slew limit
+  after `repair_design` goes one drive strength up. A trial of the repair
+  round of 8d0c12b on that trimmed database ended with no slew or
+  capacitance miss, but with setup at -0.025 ns at ss on u_code's
+  reference broadcast, which the mend round is there to repair (see
+  r16's record). None of this has run in a clean `make signoff` yet.
 - The ECO's `repair_design` leaves some nets between the 0.5625 ns that
   its 25% slew margin aims at and the 0.75 ns limit: r16's repair round
   left the net above at 0.635 ns, and an xor3_1's net in lane 2's FIR at
-  0.749 ns; why is not known.
+  0.749 ns; why is not known, and the upsizing step stands in for it.
 - The placed count is about twice the first estimate (see Sizing).
 - `make lvs` of the kit flow does not work as installed; LVS is left to
   `signoff`.
