@@ -73,8 +73,8 @@ worktree of its own, on 7 threads beside r16.
    of the driver. Fixed in 794421f, which r16 ran.
 2. 794421f: both rounds ran, and r16's trimmed and final ECO databases
    are the trial's byte for byte. The trim round took the delay cells out
-   of 13 branches (+0.080 to +0.217 ns), and the clock trim put 11 back;
-   five stayed early by 0.13 to 0.17 ns, since no delay cell fits within
+   of 13 branches (+0.080 to +0.217 ns) and added 11 delay cells; four of
+   the 13 stayed early by 0.13 to 0.17 ns, since no delay cell fits within
    0.05 ns late. The repair round kept the guides of all 326 clock nets.
    The report round left one slew miss, the pin that fails sign-off.
 3. b2790bc (every net that a round leaves unchanged keeps its input
@@ -103,6 +103,14 @@ worktree of its own, on 7 threads beside r16.
    broadcast of u_code's reference bit to
    ``g_lane[2].u_corr/short_sum_q[276]``, the path that r11 missed by
    0.022 ns and that the ECO's route moves by about 0.05 ns.
+6. 802db0f's mend round of 8d0c12b on trial 5's final database, on 14
+   threads: 5 drivers upsized, 54 new or resized cells, 80,552 of 80,892
+   nets kept their guides. The report round read setup +0.128 ns at ss,
+   hold +0.151 ns at ff, and no slew or capacitance miss on the ECO's
+   extraction; tclk's latest flop in shift at ss was at 3.455 ns
+   (``scripts/report_clock_branches.tcl``). The trim round of trials 3 to 6 was b2790bc's; the trim
+   round of 8d0c12b also runs the upsizing step, so that a run of
+   8d0c12b's flow differs from this chain from its trim round on.
 
 The ECO
 =======
@@ -177,8 +185,8 @@ nets that the round touches get the new global route (trial 3). Since the
 repair leaves some nets between its margin and the limit, 802db0f runs
 one more repair round (mend) when the report round finds a slew,
 capacitance, setup or hold miss, and 8d0c12b upsizes the driver of each
-load still over 75% of the limit after ``repair_design`` (trials 4 and
-5). None of these has run in a clean ``make signoff``.
+load still over 75% of the limit after ``repair_design`` (trials 4 to
+6). None of these has run in a clean ``make signoff``.
 
 Own checks
 ==========
@@ -209,8 +217,8 @@ Still open
 
 - Electrical at ss: one scan enable pin at 0.872 ns of slew (limit
   0.75 ns), in ``signoff/pending``; cause and fix above.
-- The ECO of 8d0c12b ended trial 5's repair round at -0.025 ns of setup
-  on the ECO's extraction; in a full run its mend round would repair and
-  route again, which no trial has finished yet.
+- The chain of trials 3, 5 and 6 ended clean on the ECO's extraction,
+  but neither sign-off nor the own checks have read its result, and no
+  clean ``make signoff`` has run the ECO of 8d0c12b.
 - Why ``repair_design`` leaves loads between its margin and the limit is
   not known; the upsizing step stands in for it.

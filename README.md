@@ -214,8 +214,10 @@ Open, and why:
   after `repair_design` goes one drive strength up. A trial of the repair
   round of 8d0c12b on that trimmed database ended with no slew or
   capacitance miss, but with setup at -0.025 ns at ss on u_code's
-  reference broadcast, which the mend round is there to repair (see
-  r16's record). None of this has run in a clean `make signoff` yet.
+  reference broadcast; the mend round on its result then read setup
+  +0.128 ns, hold +0.151 ns and no slew or capacitance miss on the ECO's
+  extraction (see r16's record). Sign-off has not read that result, and
+  none of this has run in a clean `make signoff` yet.
 - The ECO's `repair_design` leaves some nets between the 0.5625 ns that
   its 25% slew margin aims at and the 0.75 ns limit: r16's repair round
   left the net above at 0.635 ns, and an xor3_1's net in lane 2's FIR at
