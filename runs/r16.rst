@@ -91,9 +91,10 @@ worktree of its own, on 7 threads beside r16.
    left ``net11250`` in r16, although both are over its 25% margin.
 4. 802db0f, the mend round alone on trial 3's final database: its
    ``repair_design`` repaired 52 nets, but it was stopped during its
-   detailed route, once a session of the same calls on trial 3's trimmed
-   database had shown that ``repair_design`` leaves the xor3_1's loads at
-   0.749 ns (on the extraction, and 0.646 ns on the placement estimate).
+   detailed route, once an OpenROAD run of the same commands on trial 3's
+   trimmed database had shown that ``repair_design`` leaves the xor3_1's
+   loads at 0.749 ns (on the extraction, and 0.646 ns on the placement
+   estimate).
 5. 8d0c12b, the repair round alone on trial 3's trimmed database, on 14
    threads: after ``repair_design`` the new step upsized 16 drivers of
    loads over 0.5625 ns (the xor3_1 to xor3_2, two maj3_1, twelve buf_6
