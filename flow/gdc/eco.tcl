@@ -676,7 +676,34 @@ if {$moved == 0 && [dict size $touched] == 0} {
   # global route stage. Repaired only after detailed routing, r08's first
   # ECO met 447 antenna nets there, and the second round of repair moved
   # every cell and stopped on congestion (GRT-0232).
-  repair_antennas -iterations 5 -ratio_margin 30
+  # The global router can stop inside this repair. In r17's repair round
+  # the reroute after the first iteration's jumpers and diodes stopped
+  # with GRT-0183 (heap underflow during 3D maze routing) on
+  # clock_core_head_gates_1_net, a double-width trunk net of 22 pins,
+  # while the same repair had passed in the trim round. The stop leaves the
+  # router's own routes half changed, so the round then routes every net
+  # again and repairs with diodes only, as a trial of this fallback on
+  # r17's trimmed database did, with no antenna left after the detailed
+  # route. The diodes of the stopped iteration stay, renamed first, since
+  # the repair names new diodes from the count of diodes in the design.
+  if {[catch {repair_antennas -iterations 5 -ratio_margin 30} message]} {
+    if {![string match *GRT-0183* $message]} {
+      error $message
+    }
+    puts "eco: antenna repair stopped in the global router's maze route ($message); global route again, diodes only"
+    set renamed 0
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2" && [regexp {^ANTENNA_[0-9]+$} [$inst getName]]} {
+        while {[$block findInst eco_${round}_first_diode_$renamed] ne "NULL"} {
+          incr renamed
+        }
+        $inst rename eco_${round}_first_diode_$renamed
+        incr renamed
+      }
+    }
+    global_route -congestion_iterations 30 -congestion_report_file $report_dir/${round}_congestion_again.rpt -verbose
+    repair_antennas -iterations 5 -ratio_margin 30 -diode_only
+  }
 
   # Nets that keep their guides
   # A net is kept if it is still there, its pins and their cells are
