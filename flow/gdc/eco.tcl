@@ -679,8 +679,9 @@ if {$moved == 0 && [dict size $touched] == 0} {
   # The global router can stop inside this repair. In r17's repair round
   # the reroute after the first iteration's jumpers and diodes stopped
   # with GRT-0183 (heap underflow during 3D maze routing) on
-  # clock_core_head_gates_1_net, a double-width trunk net of 22 pins,
-  # while the same repair had passed in the trim round. The stop leaves the
+  # clock_core_head_gates_1_net, a double-width trunk net of 13 pins near
+  # the core centre (its head buffer, 11 clock gates and a diode), while
+  # the same repair had passed in the trim round. The stop leaves the
   # router's own routes half changed, so the round then routes every net
   # again and repairs with diodes only, as a trial of this fallback on
   # r17's trimmed database did, with no antenna left after the detailed
