@@ -213,7 +213,9 @@ The figures in this document come from run r16, and its pins from the LEF
 that ``make views`` wrote from r16's final database. Every project check
 passed on r16, and the sign-off command failed on one item: the scan
 enable pin of u_epoch/stat_dirty_count[2] reads 0.872 ns of slew at ss,
-against 0.75 ns. The README and ``signoff/pending`` list it.
+against 0.75 ns. The README and ``signoff/pending`` list it. The run
+after it, r17, stopped in its ECO before a final database, so r16 is
+still the source of these figures.
 ``make signoff`` builds the block from a clean checkout to GDS. It then runs
 the sign-off command on the final database in both modes at ss, tt and ff,
 the project's own checks (``make checks``) and the scan flush.

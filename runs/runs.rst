@@ -37,6 +37,10 @@ and one own check missed by 24 ps.
 r16 is one clean ``make signoff`` at 794421f; its figures are sign-off's,
 which gave SIGNOFF FAIL on electrical (one scan enable pin at 0.872 ns of
 slew at ss), while every own check passed.
+r17 is one clean ``make signoff`` at 1b2a438 that stopped in its ECO's
+repair round on an error of the global router (GRT-0183), before any
+final database; its figures are the ECO's report after the trim round, on
+the ECO's own extraction, and it has no cell count or area.
 
 Area is the standard-cell area at the stage reached, without macros, tap,
 fill or decap cells: r02 and r03 from the floorplan check of the placed
@@ -62,4 +66,5 @@ r13    94272e2      GDS        4         +0.089     0.000       +0.136    0     
 r14    9c6defb      GDS        4         +0.163     0.000       +0.135    0      0              83,796      962,811
 r15    caae89c      GDS        4         +0.139     0.000       +0.130    0      0              83,779      962,835
 r16    794421f      GDS        4         +0.110     0.000       +0.145    0      0              83,831      963,690
+r17    1b2a438      ECO (x)    4         +0.070     0.000       +0.132    0      \-             \-           \-
 =====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========  ===========

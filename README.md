@@ -16,13 +16,19 @@ tclk) and two modes (func, shift).
 
 ![Layout of run r16](runs/r16/layout_small.png)
 
-The block is not signed off. Run r16 (`runs/r16.rst`), one `make
-signoff` of a clean checkout of 794421f, gives SIGNOFF FAIL on one check:
-electrical, where one scan enable pin reads 0.872 ns of slew at ss
-against 0.75 ns. The other 29 checks of the sign-off command pass, and so
-does every check of the project's own, the insertion delay included
-(3.452 ns in shift at ss). The slew miss stands as the one row of
-`signoff/pending`. Release 1.0 has not been made (see Release).
+The block is not signed off. The last clean `make signoff`, run r17
+(`runs/r17.rst`) of 1b2a438, stopped in its ECO's repair round on an
+error inside the global router's antenna repair (GRT-0183) and gave no
+figures. Run r16 (`runs/r16.rst`) before it, one `make signoff` of a
+clean checkout of 794421f, gives SIGNOFF FAIL on one check: electrical,
+where one scan enable pin reads 0.872 ns of slew at ss against 0.75 ns;
+the other 29 checks of the sign-off command and every check of the
+project's own pass on it. The fix of r17's stop, 4ab2c10, ran on r17's
+trimmed database in a trial, whose final database the sign-off command
+then read: SIGNOFF PASS, with every check of the project's own passing
+too. No clean `make signoff` has run it yet, so the row of
+`signoff/pending` stands. Release 1.0 has not been made (see
+Release).
 
 ## RTL freeze
 
@@ -111,7 +117,7 @@ You need these tools, as installed on the project's machines:
 | `make cts` | Clock trees, timing repair, reports, the latency table, the clock-tree picture and the written skew schedule |
 | `make grt` | Global route with repair and antenna repair |
 | `make route` | Detailed route and filler cells |
-| `make eco` | Two rounds on the routed database, each on parasitics extracted with the kit's rules in sessions of their own: the schedule's groups and the register tree trimmed again (an unscheduled branch more than 0.08 ns late loses the tree stage's delay cells in front of it and is trimmed too, and a delay cell that the trim adds may leave its branch at most 0.05 ns late), electrical repair, then the driver of each load still over 75% of the slew limit one drive strength up, a buffer beside each SRAM pin at 70% of its slew or capacitance limit or more (a buffered input's net loses the antenna diodes that served the SRAM pin), setup and hold repair, and a new route in which every net that the round left unchanged keeps its input guides; then a report on the result's parasitics (`build/gdc/reports/eco/summary.txt`), and one more repair round and report when that report finds a miss |
+| `make eco` | Two rounds on the routed database, each on parasitics extracted with the kit's rules in sessions of their own: the schedule's groups and the register tree trimmed again (an unscheduled branch more than 0.08 ns late loses the tree stage's delay cells in front of it and is trimmed too, and a delay cell that the trim adds may leave its branch at most 0.05 ns late), electrical repair, then the driver of each load still over 75% of the slew limit one drive strength up, a buffer beside each SRAM pin at 70% of its slew or capacitance limit or more (a buffered input's net loses the antenna diodes that served the SRAM pin), setup and hold repair, and a new route in which every net that the round left unchanged keeps its input guides; then a report on the result's parasitics (`build/gdc/reports/eco/summary.txt`), and one more repair round and report when that report finds a miss. If the global router stops inside the antenna repair after a round's global route (GRT-0183), the round routes every net again and repairs with diodes only |
 | `make final` | Final database, netlist, parasitics, GDS, reports and pictures |
 | `make signoff` | Everything above, then a whole `signoff run`, the scan flush and its fault, the own checks and their faults, the hand-off views and their faults, and the four-state check and its fault |
 | `make checks` | The own checks on the routed design, with sign-off's extraction of each corner when it exists (else the flow's SPEF), failing on any net with a load left without parasitics: utilization by the specification's definition, insertion delay and skew in both modes at three corners, the skew schedule against the routed arrivals, hold-buffer area, chain balance |
@@ -123,9 +129,10 @@ You need these tools, as installed on the project's machines:
 
 `.ci/run` installs Icarus Verilog when it is missing and the Python
 packages into a virtual environment, and calls `make test`. From a fresh
-clone of commit 301e514 with an empty HOME, on 7 of the machine's 15 cores
-(`taskset`), it passed in 984 s (16 min 24 s; `make test` itself
-974 s), while r15's `signoff run --release` used 7 other cores.
+clone of commit 988932e with an empty HOME, on 7 of the machine's 15 cores
+(`taskset`), it passed in 733 s (12 min 13 s; `make test` itself
+724 s), while the sign-off command read a trial's database on 7 other
+cores.
 
 `build/` holds every result. Each flow stage reruns only when the hash of
 its inputs changes.
@@ -199,25 +206,31 @@ Closed:
 
 Open, and why:
 
-- Electrical at ss, in r16: the scan enable pin of
-  u_epoch/stat_dirty_count[2] reads 0.872 ns of slew against 0.75 ns (row
-  in `signoff/pending`). Its net, a buf_16 with one sink 970 um away, had
-  met3 and met4 in the flow's route (0.523 ns), but each ECO round tears
-  up every wire and routes again from a new global route of every net,
-  which put it on met1 and met2. Since b2790bc every net that a round
-  leaves unchanged keeps its input guides; a trial of that ECO on r16's
-  routed database (the same as r15's) kept the net on met3 and met4
-  (0.537 ns), but ended with three pins of one net at 0.752 ns (0.749 ns
-  in r16, which passed) and setup at +0.040 ns on the ECO's extraction. Since
-  802db0f the ECO runs one more repair round when its report finds a miss;
-  since 8d0c12b the driver of each load still over 75% of the slew limit
-  after `repair_design` goes one drive strength up. A trial of the repair
-  round of 8d0c12b on that trimmed database ended with no slew or
-  capacitance miss, but with setup at -0.025 ns at ss on u_code's
-  reference broadcast; the mend round on its result then read setup
-  +0.128 ns, hold +0.151 ns and no slew or capacitance miss on the ECO's
-  extraction (see r16's record). Sign-off has not read that result, and
-  none of this has run in a clean `make signoff` yet.
+- No clean `make signoff` of the current ECO. r17, of 1b2a438, stopped in
+  its repair round: the antenna repair after the round's global route put
+  in jumpers and diodes, and the global router's reroute then stopped with
+  GRT-0183 (heap underflow during 3D maze routing) on a double-width trunk
+  net of 13 pins at the core centre. Why the router found no path is not
+  known; it is inside the router. Since 4ab2c10 the round routes every net
+  again after that error and repairs with diodes only. A trial of this on
+  r17's trimmed database ended with no antenna, setup +0.049 ns at ss,
+  hold +0.119 ns at ff and no slew or capacitance miss on the ECO's
+  extraction; the sign-off command on its final database gave SIGNOFF
+  PASS, with setup +0.049 ns, hold +0.147 ns and no pin over a limit, and
+  every own check passed, tclk's latest flop in shift at ss at 3.441 ns
+  (see r17's record).
+- Electrical at ss, in r16, the last sign-off of a clean run: the scan
+  enable pin of u_epoch/stat_dirty_count[2] reads 0.872 ns of slew against
+  0.75 ns (row in `signoff/pending`). Its net, a buf_16 with one sink
+  970 um away, had met3 and met4 in the flow's route (0.523 ns), but the
+  ECO then tore up every wire and routed again from a new global route of
+  every net, which put it on met1 and met2. Since b2790bc every net that a
+  round leaves unchanged keeps its input guides, since 802db0f the ECO
+  runs one more repair round when its report finds a miss, and since
+  8d0c12b the driver of each load still over 75% of the slew limit after
+  `repair_design` goes one drive strength up. r17 ran these; after its
+  trim round eight pins read 0.76 to 0.80 ns of slew, which the repair
+  round serves, and r17 stopped in that round.
 - The ECO's `repair_design` leaves some nets between the 0.5625 ns that
   its 25% slew margin aims at and the 0.75 ns limit: r16's repair round
   left the net above at 0.635 ns, and an xor3_1's net in lane 2's FIR at
@@ -232,4 +245,5 @@ Release 1.0 has not been made. It needs one `make signoff` of a clean
 checkout of the release commit with every check passing, the project's
 own included, and the `signoff run --release` after it. r16 is one clean
 `make signoff`, and every own check passes on it, but the sign-off
-command fails on electrical, so no release is named.
+command fails on electrical; r17 stopped in its ECO. No release is
+named.
