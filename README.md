@@ -129,10 +129,9 @@ You need these tools, as installed on the project's machines:
 
 `.ci/run` installs Icarus Verilog when it is missing and the Python
 packages into a virtual environment, and calls `make test`. From a fresh
-clone of commit 988932e with an empty HOME, on 7 of the machine's 15 cores
-(`taskset`), it passed in 733 s (12 min 13 s; `make test` itself
-724 s), while the sign-off command read a trial's database on 7 other
-cores.
+clone of commit dbbb642 with an empty HOME, on 7 of the machine's 15 cores
+(`taskset`), it passed in 715 s (11 min 55 s; `make test` itself
+707 s), while run r18 used 8 other cores.
 
 `build/` holds every result. Each flow stage reruns only when the hash of
 its inputs changes.
