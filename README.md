@@ -129,9 +129,11 @@ You need these tools, as installed on the project's machines:
 
 `.ci/run` installs Icarus Verilog when it is missing and the Python
 packages into a virtual environment, and calls `make test`. From a fresh
-clone of commit dbbb642 with an empty HOME, on 7 of the machine's 15 cores
-(`taskset`), it passed in 715 s (11 min 55 s; `make test` itself
-707 s), while run r18 used 8 other cores.
+clone of commit 6d27ac7 with an empty HOME, on 7 of the machine's 15 cores
+(`taskset`), it passed in 1,011 s (16 min 51 s; `make test` itself
+1,000 s, most of it the sign-off command's function check), while run r18
+used 8 other cores. The same command took 715 s at dbbb642 on an earlier
+machine of the same kind.
 
 `build/` holds every result. Each flow stage reruns only when the hash of
 its inputs changes.
