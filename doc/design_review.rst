@@ -48,7 +48,7 @@ DR-9   high      In shift one tclk spans two unbalanced trees.   Clock muxes sid
                                                                  both trees to one insertion target.             passes); clock-tree check in shift,
                                                                                                                  r09: skew 0.40 ns at ss; r13 and
                                                                                                                  r14: 0.43 ns; r15: 0.48 ns; r16:
-                                                                                                                 0.37 ns at ss
+                                                                                                                 0.37 ns at ss; r18: 0.39 ns at ss
 DR-10  high      The macro rows did not fit the 48% core.        25 um edge and 40 um inner channels; core       r03 and ``make floorplan-check``     shown
                                                                  recomputed from the synthesised area.
 DR-11  high      Ripple adders miss the period.                  Parallel-prefix adders, carry-save FIR,         placed timing at ss, r03             shown
@@ -59,14 +59,17 @@ DR-12  medium    Insertion delay at its 3.5 ns limit.            Tree target 3.0
                                                                                                                  r12 to r15: missed by 3 to 43 ps at
                                                                                                                  ss (see their records); r16: tclk
                                                                                                                  3.452 ns in shift, clk_core 3.338
-                                                                                                                 ns and hclk 3.288 ns in func at ss
+                                                                                                                 ns and hclk 3.288 ns in func at ss;
+                                                                                                                 r18: tclk 3.441 ns in shift,
+                                                                                                                 clk_core 3.336 ns and hclk 3.293 ns
+                                                                                                                 in func at ss
 DR-13  medium    One column of skew offsets cannot hold at       ss, tt and ff columns from one tree.            schedule check on the routed         shown
                  every corner.                                                                                   database, r09: every entry within
                                                                                                                  0.128 ns (limit 0.2 ns); r12: all
                                                                                                                  22 within 0.142 ns; r13:
                                                                                                                  table_read_data +0.202 ns at ss;
-                                                                                                                 r14 to r16: all 22 within 0.200 ns
-                                                                                                                 at ss, tt and ff
+                                                                                                                 r14 to r16 and r18: all 22 within
+                                                                                                                 0.200 ns at ss, tt and ff
 DR-14  medium    The placement gate planned a missed clock.      Trial gate -0.67 ns; 0 ns before the first      placed timing report at ss, r03      shown
                                                                  tree.
 RV-1   high      The tree's latency budget lay below the kit's   Budget rebuilt from the ss Liberty with the 5%  tree-stage latency table and the     shown
@@ -76,7 +79,9 @@ RV-1   high      The tree's latency budget lay below the kit's   Budget rebuilt 
                  under 3.5 ns.                                                                                   r16: tclk 3.452 ns in shift at ss,
                                                                                                                  the unscheduled flops' means 3.19
                                                                                                                  to 3.30 ns at ss (designed 2.7 ns),
-                                                                                                                 spread 0.37 ns
+                                                                                                                 spread 0.37 ns; r18: tclk 3.441 ns,
+                                                                                                                 means 3.184 to 3.285 ns, spread
+                                                                                                                 0.392 ns at ss
 RV-2   high      In shift both trees are tclk. Trees 0.3 ns      Mean arrivals of the two trees from tclk        clock-tree check in shift at ss, tt  shown
                  apart, each with its own spread, give 0.71 ns   within 0.1 ns at ss; ungated taps get a delay   and ff, r09: skew 0.40 ns ss
                  of skew; ungated taps arrive 0.42 ns early.     matched to the clock gate.
@@ -84,7 +89,8 @@ RV-3   medium    A schedule read off the built tree cannot hold  ss offsets desi
                  200 ps. Routing moved r05's offsets by up to    ff columns from each built branch; scheduled    database at ss, tt and ff, r09: all
                  0.323 ns, and a fixed ff/ss ratio (0.34 to      groups on leaves of their own; re-timing after  21 within 0.2 ns; r13:
                  0.58 in r05) misses by up to 0.48 ns at a 2.0   global and detailed route; trim to 0.1 ns by    table_read_data +0.202 ns at ss;
-                 ns offset.                                      ECO.                                            r14 to r16: all 22 within 0.200 ns
+                 ns offset.                                      ECO.                                            r14 to r16 and r18: all 22 within
+                                                                                                                 0.200 ns at ss, tt and ff
 RV-4   high      Ending chains at the north window by location   Chains stay within one tree (chain 0: register  ``make floorplan-check``; scan       shown
                  alone puts tails on register-tree and crossing  flops, one lockup latch, core flops); tails on  flush of the final netlist; func
                  flops; a scan_out launched by hclk misses       unscheduled, non-crossing core flops within     budgets on scan_out in r06's

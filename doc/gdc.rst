@@ -940,7 +940,10 @@ came at 3.452 ns, clk_core's in func at 3.338 ns, and the spread of the
 unscheduled flops at ss was 0.371 ns. Since b2790bc every net whose pins a
 round leaves unchanged keeps its guides, because r16's ECO had put a scan
 enable net with a sink 970 um from its driver on met1 and met2 (0.872 ns
-of slew at ss, against 0.523 ns in the flow's route).
+of slew at ss, against 0.523 ns in the flow's route). In run r18, the run of
+release 1.0, tclk's latest flop in shift at ss came at 3.441 ns,
+clk_core's in func at 3.336 ns, and the spread of the unscheduled flops
+at ss was 0.392 ns.
 
 Latency budget
 --------------

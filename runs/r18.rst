@@ -137,10 +137,11 @@ own checks each made their check fail (``checks-fault``).
 Release run
 ===========
 
-``signoff run signoff/gdc.toml --release`` started at 06:33 in r18's
-checkout, once the verdict was in, on 7 other cores, while ``make
-signoff`` went on with the views and the own checks. It had not ended
-when this record was written.
+``signoff run signoff/gdc.toml --release`` ran in r18's checkout from
+06:33 to 07:10, once the verdict was in, on 7 other cores, while ``make
+signoff`` went on with the views and the own checks
+(``r18/signoff_release_run.txt``): SIGNOFF PASS, 30 checks passed, with
+the same figures, and its report marks the run as a release.
 
 Still open
 ==========

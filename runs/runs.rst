@@ -41,11 +41,14 @@ r17 is one clean ``make signoff`` at 1b2a438 that stopped in its ECO's
 repair round on an error of the global router (GRT-0183), before any
 final database; its figures are the ECO's report after the trim round, on
 the ECO's own extraction, and it has no cell count or area.
+r18 is one clean ``make signoff`` at dbbb642; its figures are sign-off's,
+which gave SIGNOFF PASS, and every own check passed. It is the run of
+release 1.0.
 
 Area is the standard-cell area at the stage reached, without macros, tap,
 fill or decap cells: r02 and r03 from the floorplan check of the placed
 database, r04 from the flow's design area after the tree less the tap
-cells, r05, r06, r09 and r11 to r16 from sign-off's cell_area_um2. r01
+cells, r05, r06, r09, r11 to r16 and r18 from sign-off's cell_area_um2. r01
 has only its synthesised area, marked (s).
 
 =====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========  ===========
@@ -67,4 +70,5 @@ r14    9c6defb      GDS        4         +0.163     0.000       +0.135    0     
 r15    caae89c      GDS        4         +0.139     0.000       +0.130    0      0              83,779      962,835
 r16    794421f      GDS        4         +0.110     0.000       +0.145    0      0              83,831      963,690
 r17    1b2a438      ECO (x)    4         +0.070     0.000       +0.132    0      \-             \-           \-
+r18    dbbb642      GDS        4         +0.049     0.000       +0.147    0      0              83,396      962,556
 =====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========  ===========

@@ -14,21 +14,14 @@ The block is flat, in sky130hd, at 75 MHz (clk_core, 13.333 ns) at
 ss_100C_1v60, with six kit SRAM macros, three clocks (clk_core, hclk,
 tclk) and two modes (func, shift).
 
-![Layout of run r16](runs/r16/layout_small.png)
+![Layout of run r18](runs/r18/layout_small.png)
 
-The block is not signed off. The last clean `make signoff`, run r17
-(`runs/r17.rst`) of 1b2a438, stopped in its ECO's repair round on an
-error inside the global router's antenna repair (GRT-0183) and gave no
-figures. Run r16 (`runs/r16.rst`) before it, one `make signoff` of a
-clean checkout of 794421f, gives SIGNOFF FAIL on one check: electrical,
-where one scan enable pin reads 0.872 ns of slew at ss against 0.75 ns;
-the other 29 checks of the sign-off command and every check of the
-project's own pass on it. The fix of r17's stop, 4ab2c10, ran on r17's
-trimmed database in a trial, whose final database the sign-off command
-then read: SIGNOFF PASS, with every check of the project's own passing
-too. No clean `make signoff` has run it yet, so the row of
-`signoff/pending` stands. Release 1.0 has not been made (see
-Release).
+The block is signed off. Run r18 (`runs/r18.rst`), one `make signoff` of
+a clean checkout of dbbb642, gives SIGNOFF PASS of the sign-off command,
+30 checks passed, in both modes at ss, tt and ff, and every check of the
+project's own passes on its final database. The `signoff run
+signoff/gdc.toml --release` after it passed too. Release 1.0 is dbbb642
+(see Release). The figures below are r18's.
 
 ## RTL freeze
 
@@ -39,30 +32,30 @@ report, review or failing test behind it.
 
 ## Targets and results
 
-Function and layout figures are from run r16 (`runs/r16.rst`), one `make
-signoff` of a clean checkout of 794421f, with sign-off's extraction of
-each corner for the project's own checks (reports in `runs/r16/checks/`).
+Function and layout figures are from run r18 (`runs/r18.rst`), one `make
+signoff` of a clean checkout of dbbb642, with sign-off's extraction of
+each corner for the project's own checks (reports in `runs/r18/checks/`).
 
-| Target | Requirement | Measured (r16) | Where | State |
+| Target | Requirement | Measured (r18) | Where | State |
 |---|---|---|---|---|
 | Throughput | 4 complex samples per clk_core cycle | 4.0 (`FIGURE samples_per_cycle`, workload run) | signoff bench | met |
 | Bench | every run passes on RTL | 17 of 17 items | signoff bench | met |
 | Coverage | 90% lines and branches | 98.2% lines, 97.6% branches | signoff coverage | met |
 | Mutants | 85% of 30, 70% of 20 control | 100% of 30, 100% of 20 control | signoff mutants | met |
-| Setup | 0 ns, both modes, ss, tt, ff | +0.110 ns worst (func, ss, u_kalman's predicted_q[1] to bias_out[11]) | signoff slack | met |
-| Hold | 0 ns, both modes, ss, tt, ff | +0.145 ns worst (ff) | signoff slack | met |
-| Electrical | 0.75 ns slew, Liberty capacitance | one pin over at ss in both modes: u_epoch/stat_dirty_count[2]'s scan enable at 0.872 ns; none at tt and ff | signoff electrical | missed |
-| Clocks | clock-pin slew 150 ps at tt, port-register skew 0.5 ns func, 1.2 ns shift | all 13 items pass; clock-pin slew 136.4 ps at tt, port-register skew 0.153 ns func, 0.317 ns shift | signoff clocks | met |
+| Setup | 0 ns, both modes, ss, tt, ff | +0.049 ns worst (func, ss, u_code's reference bit to lane 2's correlator sum) | signoff slack | met |
+| Hold | 0 ns, both modes, ss, tt, ff | +0.147 ns worst (ff) | signoff slack | met |
+| Electrical | 0.75 ns slew, Liberty capacitance | no pin over at any corner in either mode; worst slew 0.314 ns at ss | signoff electrical | met |
+| Clocks | clock-pin slew 150 ps at tt, port-register skew 0.5 ns func, 1.2 ns shift | all 13 items pass; clock-pin slew 136.7 ps at tt, port-register skew 0.170 ns func, 0.336 ns shift | signoff clocks | met |
 | Utilization at the floorplan | 48% (synthesised cells plus macros over core) | 48.00% | `make check-utilization` | met |
 | Die area | at most 4,863,000 um2 | 4,862,764 um2 | signoff goals | met |
-| Placed instances | about 39,000 (estimate) | 83,831 routed (N_TAPS = 4) | signoff placement | see Sizing |
-| Scan chains | 8, within 10%, lockup latch, no chain ending on a synchroniser's first stage, heads near scan_in, tails near scan_out | 8 chains of 1,146 to 1,147 flops; one lockup latch; heads 338 to 351 um from scan_in, tails 180 to 235 um from the north window (the floorplan check of r09's placement, which r16 shares); flush passes on r16's final netlist and fails on a broken chain | `make scan-flush`, `make check-scan_balance` | met |
-| Clock muxes | side by side at the core centre | at the core centre | r16 | met |
-| Insertion delay | at most 3.5 ns, both modes, every corner | tclk 3.452 ns in shift at ss; clk_core 3.338 ns and hclk 3.288 ns in func at ss; at most 1.91 ns at tt and ff | `make check-clock_tree` | met |
-| Skew among unscheduled flops | at most 0.6 ns | 0.371 ns ss, 0.257 ns tt, 0.185 ns ff | `make check-clock_tree` | met |
+| Placed instances | about 39,000 (estimate) | 83,396 routed (N_TAPS = 4) | signoff placement | see Sizing |
+| Scan chains | 8, within 10%, lockup latch, no chain ending on a synchroniser's first stage, heads near scan_in, tails near scan_out | 8 chains of 1,146 to 1,147 flops; one lockup latch; heads 338 to 351 um from scan_in, tails 180 to 235 um from the north window (the floorplan check of r09's placement, which r18 shares); flush passes on r18's final netlist and fails on a broken chain | `make scan-flush`, `make check-scan_balance` | met |
+| Clock muxes | side by side at the core centre | at the core centre | r18 | met |
+| Insertion delay | at most 3.5 ns, both modes, every corner | tclk 3.441 ns in shift at ss; clk_core 3.336 ns and hclk 3.293 ns in func at ss; at most 1.889 ns at tt and ff | `make check-clock_tree` | met |
+| Skew among unscheduled flops | at most 0.6 ns | 0.392 ns ss, 0.263 ns tt, 0.189 ns ff | `make check-clock_tree` | met |
 | Skew schedule | offsets within 2.0 ns, routed within 200 ps | all 22 entries within 0.200 ns of their corner's column at ss, tt and ff | `make check-skew_schedule` | met |
-| Hold buffers | under 8% of cell area | 0.36% | `make check-hold_buffers` | met |
-| Global route | no overflow | 0 | r16 | met |
+| Hold buffers | under 8% of cell area | 0.37% | `make check-hold_buffers` | met |
+| Global route | no overflow | 0 | r18 | met |
 | Detailed route | clean | every routing rule passes in sign-off's check | signoff routing | met |
 | Antennas | none | none | signoff antenna | met |
 | DRC and LVS | clean | both clean | signoff drc, lvs | met |
@@ -166,21 +159,22 @@ Closed:
 - Floorplan: SRAM edges on the gcell grid, u_taps and u_kstate facing the
   core (chosen by a global route of both, `runs/floorplan_study.rst`), local
   ties for constant SRAM inputs. Global route with no overflow (r06 to
-  r16).
-- Every check of the sign-off command but electrical passes on r16
-  (`runs/r16/signoff_run.txt`): setup and hold in both modes at every
-  corner, clocks, antennas, routing rules, DRC, LVS, IR drop, power,
-  equivalence, gate-level simulation, crossings, bench, coverage, mutants,
-  goals, and the record of figures (`runs/signoff.csv`, written by r12's
-  sign-off run; r16's figures lie within its 2%). The whole command passed
-  on r13 and r15.
+  r18).
+- Every check of the sign-off command passes on r18
+  (`runs/r18/signoff_run.txt`): setup and hold in both modes at every
+  corner, electrical, clocks, antennas, routing rules, DRC, LVS, IR drop,
+  power, equivalence, gate-level simulation, crossings, bench, coverage,
+  mutants, goals, and the record of figures (`runs/signoff.csv`, written
+  by r12's sign-off run; r18's figures lie within its 2%). The whole
+  command passed on r12, r13 and r15 too, and failed on electrical on r14
+  and r16.
 - Clock trees built by script: skew under 0.6 ns at ss, tt and ff after
-  routing (r09, r12 to r16). Each SRAM clock pin has a clkbuf_16 leaf,
-  whose gate area keeps most antenna diodes off its up to 2 mm trunk
+  routing (r09, r12 to r16, r18). Each SRAM clock pin has a clkbuf_16
+  leaf, whose gate area keeps most antenna diodes off its up to 2 mm trunk
   (r11's clkbuf_4 leaf drew 40, and the wire went half onto met1 and
   met2); trunks over 1.5 mm hang on the head buffer.
-- Insertion delay at most 3.5 ns in both modes at every corner (r16:
-  3.452 ns in shift at ss). The ECO routes a clock net whose pins a round
+- Insertion delay at most 3.5 ns in both modes at every corner (r18:
+  3.441 ns in shift at ss). The ECO routes a clock net whose pins a round
   leaves unchanged within the guides of the round's input, from the port
   trunks down to the kit builder's leaf level (since 794421f): the global
   router does not hold clock nets to met3 and met4, and r15's repair round
@@ -190,15 +184,27 @@ Closed:
   branch that routes more than 0.08 ns late (0.15 ns up to r15) and trims
   it again, and keeps a branch early rather than let an added delay cell
   leave it more than 0.05 ns late (every skew-schedule entry within 0.2 ns
-  in r14 to r16).
+  in r14 to r18).
+- Electrical: r16's slew miss (a scan enable pin at 0.872 ns after the
+  ECO's new global route put its 970 um net on met1 and met2) is gone.
+  Since b2790bc every net that a round leaves unchanged keeps its input
+  guides, since 8d0c12b the driver of each load still over 75% of the
+  slew limit after `repair_design` goes one drive strength up, and since
+  802db0f a mend round runs when the report round finds a miss (it did
+  not need to run in r18). No pin is over a limit in r18.
+- The global router's stop in the ECO's antenna repair (GRT-0183, heap
+  underflow during 3D maze routing, r17) is caught: since 4ab2c10 the
+  round routes every net again after that error and repairs with diodes
+  only. r18 met the error on the same net as r17 and ended clean through
+  the fallback.
 - Scan: eight chains within one flop of each other, one lockup latch, heads
-  beside scan_in and tails near the north window. The flush passes on r16's
+  beside scan_in and tails near the north window. The flush passes on r18's
   final netlist and fails on its bad input.
-- Hold-buffer area 0.36% (r16).
+- Hold-buffer area 0.37% (r18).
 - Hand-off views: `make views` built the GDS, LEF abstract, Liberty models
   (func at ss, tt, ff; shift at ss, ff, each corner in a session of its
   own), netlist, SPEF, integration SDCs and routed skew schedule from
-  r16's final database, and each view check passed and failed on its bad
+  r18's final database, and each view check passed and failed on its bad
   view.
 - The own clock checks read sign-off's extraction of each corner and fail
   on a SPEF that leaves nets with loads unannotated.
@@ -207,44 +213,30 @@ Closed:
 
 Open, and why:
 
-- No clean `make signoff` of the current ECO. r17, of 1b2a438, stopped in
-  its repair round: the antenna repair after the round's global route put
-  in jumpers and diodes, and the global router's reroute then stopped with
-  GRT-0183 (heap underflow during 3D maze routing) on a double-width trunk
-  net of 13 pins at the core centre. Why the router found no path is not
-  known; it is inside the router. Since 4ab2c10 the round routes every net
-  again after that error and repairs with diodes only. A trial of this on
-  r17's trimmed database ended with no antenna, setup +0.049 ns at ss,
-  hold +0.119 ns at ff and no slew or capacitance miss on the ECO's
-  extraction; the sign-off command on its final database gave SIGNOFF
-  PASS, with setup +0.049 ns, hold +0.147 ns and no pin over a limit, and
-  every own check passed, tclk's latest flop in shift at ss at 3.441 ns
-  (see r17's record).
-- Electrical at ss, in r16, the last sign-off of a clean run: the scan
-  enable pin of u_epoch/stat_dirty_count[2] reads 0.872 ns of slew against
-  0.75 ns (row in `signoff/pending`). Its net, a buf_16 with one sink
-  970 um away, had met3 and met4 in the flow's route (0.523 ns), but the
-  ECO then tore up every wire and routed again from a new global route of
-  every net, which put it on met1 and met2. Since b2790bc every net that a
-  round leaves unchanged keeps its input guides, since 802db0f the ECO
-  runs one more repair round when its report finds a miss, and since
-  8d0c12b the driver of each load still over 75% of the slew limit after
-  `repair_design` goes one drive strength up. r17 ran these; after its
-  trim round eight pins read 0.76 to 0.80 ns of slew, which the repair
-  round serves, and r17 stopped in that round.
+- The worst setup path at ss is the broadcast of u_code's reference bit to
+  lane 2's correlator sum, at +0.049 ns in r18; r11 missed it by
+  0.022 ns, and trials since have missed it by up to 0.025 ns when the
+  ECO's route moved it. The mend round serves such a miss, but the margin
+  is small.
+- Why the global router finds no path for the core tree's double-width
+  trunk net in the ECO's antenna repair (GRT-0183) is not known; it is
+  inside the router. The sign-off command's guide reports that the same
+  error on a clock net went away once the tree's non-default rules were
+  taken off; the project keeps the rules and routes round the error.
 - The ECO's `repair_design` leaves some nets between the 0.5625 ns that
-  its 25% slew margin aims at and the 0.75 ns limit: r16's repair round
-  left the net above at 0.635 ns, and an xor3_1's net in lane 2's FIR at
-  0.749 ns; why is not known, and the upsizing step stands in for it.
+  its 25% slew margin aims at and the 0.75 ns limit; why is not known, and
+  the upsizing step stands in for it.
 - The placed count is about twice the first estimate (see Sizing).
 - `make lvs` of the kit flow does not work as installed; LVS is left to
   `signoff`.
 
 ## Release
 
-Release 1.0 has not been made. It needs one `make signoff` of a clean
-checkout of the release commit with every check passing, the project's
-own included, and the `signoff run --release` after it. r16 is one clean
-`make signoff`, and every own check passes on it, but the sign-off
-command fails on electrical; r17 stopped in its ECO. No release is
-named.
+Release 1.0 is commit dbbb642. Run r18 (`runs/r18.rst`) is one `make
+signoff` of a clean checkout of it: SIGNOFF PASS, 30 checks, in both modes
+at ss, tt and ff, with every check of the project's own passing, the hand-off
+views built and checked, and the four-state check passing. `signoff run
+signoff/gdc.toml --release` then passed on the same checkout
+(`runs/r18/signoff_release_run.txt`). Later commits change only records
+and documents. To rebuild the release, check out dbbb642 and run `make
+signoff`; the hand-off set is in `build/gdc/handoff/`.
