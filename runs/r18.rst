@@ -52,8 +52,9 @@ reports:
   (``r18/eco_repair_antenna_lines.txt``) and its report are those of
   r17's trial 3 of 4ab2c10 on r17's trimmed database.
 
-So the flow repeated byte for byte in its reports across two machines of
-the same kind at 8 threads.
+Each of these compared line for line, and the tree stage's picture
+(``r18/cts_clock.png``) byte for byte: at 8 threads the flow repeated
+across two machines of the same kind.
 
 The ECO
 =======
@@ -106,8 +107,10 @@ Sign-off
 - 83,396 placed cells, 962,556 um2 of cell area, 4.05 m of wire, die
   4,862,764 um2.
 
-These are the figures of r17's trial 3 on its final database, item for
-item.
+The figures line, each check's verdict and item count, and every note
+are those of the sign-off run on r17's trial 3 of 4ab2c10
+(``r17/trial_fallback_signoff_run.txt``); only the checks' order and
+times differ.
 
 Own checks
 ==========
@@ -131,7 +134,9 @@ Scan flush               passes; fails on broken chain 3             pass
 =======================  ==========================================  ======
 
 The mean arrival of the unscheduled clk_core flops at ss is 3.184 ns,
-hclk's 3.209 ns and tclk's in shift 3.285 ns. The 23 bad inputs of the
+hclk's 3.209 ns and tclk's in shift 3.285 ns. Leaving out the lines that
+give the order and times of their sessions, the five check reports are
+those of trial 3 (``r17/trial_fallback_checks/``) line for line. The 23 bad inputs of the
 own checks each made their check fail (``checks-fault``).
 
 Release run
