@@ -122,11 +122,10 @@ You need these tools, as installed on the project's machines:
 
 `.ci/run` installs Icarus Verilog when it is missing and the Python
 packages into a virtual environment, and calls `make test`. From a fresh
-clone of commit 6d27ac7 with an empty HOME, on 7 of the machine's 15 cores
-(`taskset`), it passed in 1,011 s (16 min 51 s; `make test` itself
-1,000 s, most of it the sign-off command's function check), while run r18
-used 8 other cores. The same command took 715 s at dbbb642 on an earlier
-machine of the same kind.
+clone of commit 19ba3f6 with an empty HOME, on 7 of the machine's 15 cores
+(`taskset`), it passed in 930 s (15 min 30 s; `make test` itself 921 s,
+most of it the sign-off command's function check), with the other cores
+idle. At 6d27ac7, beside run r18 on 8 other cores, it took 1,011 s.
 
 `build/` holds every result. Each flow stage reruns only when the hash of
 its inputs changes.
