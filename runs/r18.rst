@@ -135,9 +135,10 @@ Scan flush               passes; fails on broken chain 3             pass
 
 The mean arrival of the unscheduled clk_core flops at ss is 3.184 ns,
 hclk's 3.209 ns and tclk's in shift 3.285 ns. Leaving out the lines that
-give the order and times of their timing runs, the five check reports are
-those of trial 3 (``r17/trial_fallback_checks/``) line for line. The 23 bad inputs of the
-own checks each made their check fail (``checks-fault``).
+give the order and times of their timing runs, the five check reports
+are those of trial 3 (``r17/trial_fallback_checks/``) line for line. The
+23 bad inputs of the own checks each made their check fail
+(``checks-fault``).
 
 Release run
 ===========
