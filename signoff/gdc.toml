@@ -59,8 +59,13 @@ reason = "scan lockup latch, transparent while its launching clock is low; it ho
 # Clock-domain crossings (the specification, clocks and resets)
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.cfg_request_q", "u_regs.cfg_transfer_q", "u_regs.u_core.cfg_acknowledge", "u_regs.u_core.status_toggle", "u_regs.u_core.window_acknowledge", "u_regs.window_request_q"]
+from = ["u_regs.cfg_request_q", "u_regs.u_core.cfg_acknowledge", "u_regs.u_core.status_toggle", "u_regs.u_core.window_acknowledge", "u_regs.window_request_q"]
 reason = "request, acknowledge and toggle handshakes between hclk and clk_core, each through a two-flop gdc_sync2"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.cfg_transfer_q"]
+reason = "configuration transfer bank, held in hclk from its request toggle until the acknowledge returns, and captured in clk_core only when the request has passed its synchroniser"
 
 [[crossing]]
 scheme = "reset"
