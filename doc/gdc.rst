@@ -506,15 +506,23 @@ LMS step (after the lane's Kalman step)::
     if lane == 0: r0 = r           # reference response for lanes 1 to 3
     h = taps[lane][u] if tvalid[lane][u] else the lane's working taps
     if lane != 0 and LMS_EN:
-        t[l] = r0[l - c0] if l >= c0 else 0
-        y[l] = (sum over k < N_TAPS with l-k >= 0 of h[k]*r[l-k]) >>> 14
+        t[l] = r0[l + c0] if l + c0 <= 15 else 0
+        y[l] = (sum over k < N_TAPS with l+k <= 15 of h[k]*r[l+k]) >>> 14
         e[l] = t[l] - y[l]
-        g[k] = sum over l = k..15 of e[l]*r[l-k]
+        g[k] = sum over l = 0..15-k of e[l]*r[l+k]
         h[k] = sat16(h[k] + (g[k] >>> MU))
         write taps[lane][u] = h; tvalid[lane][u] = 1
 
 The de-rotation by b makes the taps see the lane's response and not its line
 phase, so the lane keeps its gain at any line phase.
+
+The correlator's lag l delays the samples against the reference: a lane
+that lags lane 0 by d samples peaks d lags earlier, and after the lane's
+FIR its correlation at lag l is the sum over k of h[k]*r[l+k]. The step
+fits that sum to lane 0's response delayed by the centre tap c0, so a
+lane's taps converge to an impulse at k = c0 - d, and its output is
+aligned with lane 0's at lag 0. A lane's FIR reaches delays d from
+c0 - N_TAPS + 1 to c0 samples.
 
 The normalising shift sh is computed once per pass, from the peak magnitude
 pk of lane 0 (the reference lane), and every lane uses it. pk = abs(I) + abs(Q)

@@ -691,11 +691,11 @@ class Gdc:
             else:
                 taps = [int(v) for v in self.taps[lane]]
             if lane != 0 and lms_en:
-                target = [reference[lag - centre] if lag >= centre else 0 for lag in range(16)]
-                output = [sum(taps[k] * response[lag - k] for k in range(n_taps) if lag - k >= 0) >> 14
+                target = [reference[lag + centre] if lag + centre <= 15 else 0 for lag in range(16)]
+                output = [sum(taps[k] * response[lag + k] for k in range(n_taps) if lag + k <= 15) >> 14
                           for lag in range(16)]
                 error = [target[lag] - output[lag] for lag in range(16)]
-                gradient = [sum(error[lag] * response[lag - k] for lag in range(k, 16)) for k in range(n_taps)]
+                gradient = [sum(error[lag] * response[lag + k] for lag in range(16 - k)) for k in range(n_taps)]
                 taps = [saturate(taps[k] + (gradient[k] >> mu), 16) for k in range(n_taps)]
                 self._write_taps(lane, update_bin, taps)
                 self.tvalid[lane][update_bin] = True

@@ -260,12 +260,49 @@ def test_lms_keeps_gain_at_line_phase_90_and_180():
 
 
 def test_lms_converges_toward_delay():
+    # c0 = 3 at six taps; lane 1 lags lane 0 by one sample, lane 3 leads it by one
     model = started(mu=10)
     model.step_block(all_valid(channel(16 * EPOCH, [3, 4, 3, 2], [0.0, 0.4, 1.0, -1.0])))
     taps = model.read_taps(1, 0)
-    assert taps[4] > taps[2] and taps[4] > 3000
-    taps = model.read_taps(3, 0)
     assert taps[2] > taps[4] and taps[2] > 3000
+    taps = model.read_taps(3, 0)
+    assert taps[4] > taps[2] and taps[4] > 3000
+
+
+def output_offset(trk, lane, reach=4):
+    """Shift s (samples) at which lane's output best matches lane 0's, and its normalised correlation."""
+    a0 = trk[:, 0, 0] + 1j * trk[:, 0, 1]
+    a = trk[:, lane, 0] + 1j * trk[:, lane, 1]
+    span = len(a0) - 2 * reach
+    values = {}
+    for shift in range(-reach, reach + 1):
+        x = a[reach:reach + span]
+        y = a0[reach + shift:reach + shift + span]
+        values[shift] = abs(np.vdot(y, x)) / math.sqrt(np.vdot(x, x).real * np.vdot(y, y).real)
+    best = max(values, key=values.get)
+    return best, values[best]
+
+
+@pytest.mark.parametrize("n_taps, offsets", [(4, [1, -1, 2]), (7, [3, -3, -2])])
+def test_lms_aligns_lanes_with_lane_zero(n_taps, offsets):
+    print("LMS at %d taps, lanes 1 to 3 at %s samples against lane 0" % (n_taps, offsets))
+    centre = n_taps // 2
+    delays = [6] + [6 + d for d in offsets]
+    model = gm.Gdc(n_taps=n_taps)
+    model.write_reg(gm.ADDR_EPOCH_LEN, 64)
+    model.write_reg(gm.ADDR_CODE, 12 << 8)
+    model.write_reg(gm.ADDR_MU, 9)
+    model.write_reg(gm.ADDR_CTRL, gm.CTRL_ENABLE | gm.CTRL_KAL_EN | gm.CTRL_LMS_EN)
+    samples = channel(20 * EPOCH, delays, [0.3, 1.1, -0.7, 2.0], amplitude=5.0, noise=0.6, chip_div=0)
+    result = model.step_block(all_valid(samples))
+    last = result["trk"][-EPOCH:]
+    for lane, d in zip((1, 2, 3), offsets):
+        taps = [int(t) for t in model.taps[lane]]
+        peak = max(range(n_taps), key=lambda k: abs(taps[k]))
+        shift, match = output_offset(last, lane)
+        print("lane %d: d %+d, taps %s, output offset %d, correlation %.2f" % (lane, d, taps, shift, match))
+        assert peak == centre - d and taps[peak] > 12000
+        assert shift == 0 and match > 0.9
 
 
 # bins

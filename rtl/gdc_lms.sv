@@ -446,7 +446,7 @@ module gdc_lms #(
 
   assign accumulator_next = (product_tag[5] ? 46'sd0 : accumulator_q) + $signed(product);
 
-  // Target t[l] of the sum in flight, looked up a cycle ahead
+  // Target of the sum in flight, looked up a cycle ahead
   logic [3:0]         product_reference_index;
   logic signed [16:0] target_q;
 
@@ -546,11 +546,14 @@ module gdc_lms #(
     end
   end
 
+  // Store the responses in reverse lag order, r[l] at index 15 - l. The
+  // loops read index i - k, which is then r[l + k], the direction of the
+  // correlator's lag axis, and sum i then holds lag 15 - i.
   always_ff @(posedge clk) begin
     if (response_valid_q) begin
-      response_q[response_index_q] <= response_value_q;
+      response_q[~response_index_q] <= response_value_q;
       if (lane_zero) begin
-        reference_q[response_index_q] <= response_value_q;
+        reference_q[~response_index_q] <= response_value_q;
       end
     end
     if (sum_valid_q && in_filter) begin
