@@ -96,6 +96,9 @@ hclk      hclk (north)          20.0 ns     AHB-Lite slave, register file
 tclk      tclk (north)          40.0 ns     Scan shift only (25 MHz)
 ========  ====================  ==========  ==================================
 
+hclk must not be faster than clk_core. The latencies given in hclk cycles
+hold in that range.
+
 Two kit muxes (sky130_fd_sc_hd__mux2_4) select the clocks. The core clock is
 ``scan_mode ? tclk : clk_core`` (instance ``u_core_clock_mux``). The register
 clock is ``scan_mode ? tclk : hclk`` (instance ``u_reg_clock_mux``). There
@@ -178,11 +181,10 @@ hclk          Reset directly by hresetn, assertion and release. There is no
               the configuration handshake and any window request are
               cleared, IRQ.EPOCH is cleared.
 core          Reset by a 2-flop synchroniser on the core clock (asynchronous
-              assertion), followed by one reset copy flop per unit, so the
-              release reaches the units at the third core clock edge after
-              hresetn rises. In scan mode the units take hresetn directly,
-              and the copies are cleared by hresetn, because the
-              synchroniser's flops shift scan data. The applied
+              assertion), followed by one reset copy flop per unit. In
+              scan mode the units take hresetn directly, and the copies
+              are cleared by hresetn, because the synchroniser's flops
+              shift scan data. The applied
               configuration returns to its reset values (ENABLE = 0), delay
               lines to zero, the valid history to all-invalid, the code
               generator, epoch counter, slot pointer, counters and status
@@ -196,11 +198,12 @@ SRAMs         Not reset. History, tap and Kalman tables keep their contents.
               when hresetn asserts may leave that one word undefined.
 ============  ================================================================
 
-After hresetn rises the core domain leaves reset at the third or fourth
-clk_core edge. STATUS.CORE_READY then rises after two or three more hclk
-edges, through a second 2-flop synchroniser. Register accesses are accepted
-in the first hclk cycle after release. Window accesses answer ERROR until
-CORE_READY is 1. The ADC input is ignored while the core is in reset.
+The core leaves reset at the third or fourth clk_core edge after hresetn
+rises, and captures its first sample at the next edge. STATUS.CORE_READY
+rises at the second or third hclk edge after that, through a second 2-flop
+synchroniser. Register accesses are accepted in the first hclk cycle after
+release. Window accesses answer ERROR until CORE_READY is 1. The ADC input
+is ignored while the core is in reset.
 
 If clk_core is stopped, the core domain stays in reset after hresetn rises
 (the synchroniser cannot release it). This is the only way one domain is in
@@ -259,10 +262,12 @@ When a field takes effect:
   a master copy, which reads back at once. The master copy crosses to the core
   as one bank and is applied at the next epoch boundary, or at once while
   the applied ENABLE is 0. A write of ENABLE = 1 therefore starts the block
-  with the whole bank written before it.
+  with the whole bank written before it. If more than one bank reaches the
+  core before a boundary, only the last is applied there.
 * CTRL.IRQ_EN acts at once in the hclk domain.
-* EPOCH_LEN is clamped to E_MIN = 64 frames when it crosses, and reads back
-  clamped. 0 reads back as 64.
+* EPOCH_LEN is clamped to E_MIN = 64 frames when it is written, and reads
+  back clamped. 0 reads back as 64. The master copy holds the clamped value,
+  and a byte write merges with it.
 * STATUS.CORE_READY and CFG_BUSY (a handshake in flight or pending) are live.
   WIN_TIMEOUT_PENDING is live (a timed-out window request not yet
   acknowledged).
@@ -282,8 +287,9 @@ Disabling (ENABLE = 0 applied at a boundary) stops the epoch counter and
 the code generator. The event of the closing epoch still follows, counts in
 EPOCH_COUNT and starts no pass. pilot_out drives 0. The equalizer and rotator
 keep running with their last taps and NCO state. A later ENABLE = 1 restarts
-the code generator, frame counter and short sums as at the first enable. The
-slot pointer, tables, valid flags and counters continue, and the first epoch
+the code generator, frame counter, short sums and dirty counter as at the
+first enable. The slot pointer, tables, valid flags and the other counters
+continue, and the first epoch
 fills the slot that the pointer holds.
 
 Memories
@@ -385,7 +391,8 @@ The dump at frame f of epoch e goes into word j of slot e mod 16. The frame 0
 dump stores, later dumps add (32-bit wrapping). History word j of an epoch
 with first sample S and F frames is therefore the sum of P[n][l][iq] over
 n = S + 2j - 64 to S + 64F + 2j - 65. Read-add-write: read address at even
-cycle t, dout registered at t+1, sum registered at t+2, write at t+4.
+cycle t, dout registered at t+1, sum registered at t+2, write at t+4. The
+dump at sample n is read at edge n + 2 and written at edge n + 6.
 
 Note that the first frame of an epoch after a CODE_DELAY change contains up
 to 64 products taken with the old delay.
@@ -590,8 +597,11 @@ stable snapshot.
 Window access: the hclk side holds {sel, addr, write, wdata} and toggles a
 request. The core serves it (history: a free odd read slot on port 1; taps
 and Kalman state: port 0 when the engine does not hold the lane) and toggles
-an acknowledge with the read data. After 512 hclk cycles without acknowledge
-the access ends with ERROR (see Second-review cases).
+an acknowledge with the read data. The access waits at most 512 hclk
+cycles (ahb_hreadyout low, ahb_hresp low). If no acknowledge has reached the
+slave by the 512th wait cycle, the two-cycle ERROR response follows. An
+acknowledge that the slave sees in the 512th wait cycle ends the access
+with OKAY (see Second-review cases).
 
 Latencies
 =========
@@ -601,7 +611,7 @@ Path                                   Latency
 =====================================  ======================================
 adc_iq at edge n to trk_iq             driven at edge n + 8 (L_EQ)
 chip state for sample n to pilot_out   driven at edge n + 1
-dump of the last short sum (p = 62)    last history write-back at nB + 2
+dump of the last short sum (p = 62)    last history write-back at nB + 4
 epoch event                            sample nB + 6
 epoch event to IRQ.EPOCH and snapshot  within 6 hclk cycles
 pass start to results applied          the next boundary after completion

@@ -77,6 +77,9 @@ clk_core is the receiver synthesizer's clock, shared with the ADC block.
 In shift, clk_core and hclk are held low and both of the block's trees run
 on tclk.
 
+hclk must not be faster than clk_core. The latencies given in hclk cycles
+hold in that range.
+
 The port budgets of the specification (Ports) count from the mean clock
 arrival at the block's registers. When you build the chip's clock tree,
 treat each clock pin of the block as a sink whose insertion delay is that
@@ -111,18 +114,43 @@ func   0, 0                         Setup at ss, hold at ss and ff; tt for
 shift  1, 1                         Shift at ss (setup) and ff (hold)
 =====  ===========================  =========================================
 
-Each integration SDC holds the block's constraints for one mode as its
-sign-off used them, and reads no file outside the hand-off set. You can use
-it in two ways:
-
-* As the contract at the block's pins. The chip's own constraints must meet
-  the clocks, the case analysis and the port budgets that it states.
-* For flat timing of the block in its place. Read the netlist and the SPEF
-  of one corner, and apply the integration SDC of the mode you time.
+Each integration SDC constrains the block's pins for one mode: the
+clocks, the case analysis and the port budgets that its sign-off used. It
+reads no file outside the hand-off set, and the chip's own constraints must
+meet what it states.
 
 hclk and clk_core are asynchronous. Every crossing between them is inside
-the block, through its own synchronisers, and its bound is in the SDC. The
-chip adds no crossing constraint for the block.
+the block, through its own synchronisers. The integration SDC holds none of
+the sign-off SDC's crossing exceptions, so flat timing of the block in its
+place (its netlist and the SPEF of one corner, with the integration SDC of
+the mode you time) must add them. Without them the crossings are timed as
+synchronous paths and show false setup and hold misses. The exceptions of
+the func mode are:
+
+==============  ============================  ===============================
+From            To (data pins of registers)   Exception
+==============  ============================  ===============================
+clock hclk      clk_core registers matching   set_max_delay 13.333
+                ``*_sync/stage1_reg*``,       -ignore_clock_latency, and
+                ``*/received_q*``,            set_false_path -hold
+                ``*/win_sel*``,
+                ``*/win_addr*``,
+                ``*/win_write*`` and
+                ``*/win_wdata*``
+clock clk_core  hclk registers matching       set_max_delay 13.333
+                ``*_sync/stage1_reg*``,       -ignore_clock_latency, and
+                ``*/status_copy_q*`` and      set_false_path -hold
+                ``*/*hrdata*``
+scan_lockup_*   clock clk_core                set_max_delay 13.333
+latches                                       -ignore_clock_latency, and
+                                              set_false_path -hold
+port hresetn    RESET_B pins of               set_max_delay 20.0
+                ``u_core_reset_sync``         -ignore_clock_latency, and
+                                              set_false_path -hold
+==============  ============================  ===============================
+
+Delays are in ns. The sign-off SDC of the func mode (``gdc_func.sdc`` in
+the repository's ``constraints`` folder) sets them in exactly this form.
 
 Reset
 =====
@@ -138,10 +166,11 @@ clock edge is needed to clear the block.
 After the release:
 
 1. The register port accepts accesses from the first hclk cycle.
-2. The core domain leaves reset at the third or fourth clk_core edge. It
-   needs clk_core running, and stays in reset for as long as clk_core is
-   stopped.
-3. STATUS.CORE_READY rises two or three hclk edges later. Until then every
+2. The core leaves reset at the third or fourth clk_core edge after
+   hresetn rises, and captures its first sample at the next edge. It needs
+   clk_core running, and stays in reset for as long as clk_core is stopped.
+3. STATUS.CORE_READY rises at the second or third hclk edge after that.
+   Until then every
    memory-window access answers ERROR, so firmware should poll CORE_READY
    before it reads or writes a table.
 

@@ -81,8 +81,10 @@ Values a read returns:
   master copy at once, including writes not yet applied. A read issued right
   after a write of the same register, with no cycle between them, returns
   the written value.
-* EPOCH_LEN returns max(value, 64). A byte write is first merged with the
-  other byte, and the merged value is clamped.
+* EPOCH_LEN returns max(value, 64). The master copy holds the clamped
+  value, and a byte write merges with it. The merged value is clamped
+  again. For example, 0x10 reads back as 0x40, and a following write of
+  0x01 to byte 1 makes it 0x140.
 * Every write to a configuration register starts a handshake, even one that
   changes no field. A STATUS read issued right after it already shows
   CFG_BUSY = 1.
@@ -104,9 +106,10 @@ hresetn low                    Every register at its reset value,
 First hclk cycle after         Register accesses served normally.
 hresetn rises                  CORE_READY = 0, so window accesses answer
                                ERROR.
-Third or fourth clk_core edge  Core out of reset. Samples are captured.
-after hresetn rises
-2 to 3 hclk edges later        CORE_READY = 1. Window accesses are served.
+Third or fourth clk_core edge  Core out of reset. The first sample is
+after hresetn rises            captured at the next clk_core edge.
+Second or third hclk edge      CORE_READY = 1. Window accesses are served.
+after the core leaves reset
 clk_core stopped during and    Core stays in reset, CORE_READY stays 0.
 after reset                    Window accesses answer ERROR at once.
                                Configuration writes reach the master copy
@@ -174,11 +177,13 @@ sees a mix of two writes. Intermediate values written during one handshake
 may never reach the core. The last value written always does.
 
 A bank is applied at the first boundary after the core receives it (at once
-while disabled). A write reaches the core within 12 hclk plus 8 clk_core
-cycles (about 350 ns). A write issued closer than that to a boundary may
-apply at that boundary or at the next one: the order is free. A write issued
-more than 32 clk_core cycles before a boundary applies at it. CFG_BUSY = 0
-means the last write has reached the core.
+while disabled). If more than one bank reaches the core before a boundary,
+only the last is applied there. A write of ENABLE = 0 followed by ENABLE = 1
+can therefore leave the block running with no stop. A write reaches the core
+within 12 hclk plus 8 clk_core cycles (about 350 ns). A write issued closer
+than that to a boundary may apply at that boundary or at the next one: the
+order is free. A write issued more than 32 clk_core cycles before a boundary
+applies at it. CFG_BUSY = 0 means the last write has reached the core.
 
 Window access during core reset or with clk_core stopped
 --------------------------------------------------------
@@ -186,10 +191,11 @@ Window access during core reset or with clk_core stopped
 * CORE_READY = 0 (core in reset, including clk_core stopped through a
   reset): ERROR at once, no effect, nothing outstanding.
 * clk_core stops while CORE_READY = 1: the access waits 512 hclk cycles
-  and ends with ERROR. The request stays outstanding (next case). It
-  completes when clk_core runs again, or is dropped by hresetn.
-* An acknowledge that arrives in the last of the 512 cycles wins over the
-  timeout: the access ends with OKAY.
+  (ahb_hreadyout low, ahb_hresp low), and the two-cycle ERROR response
+  follows. The request stays outstanding (next case). It completes when
+  clk_core runs again, or is dropped by hresetn.
+* An acknowledge that the slave sees in the 512th wait cycle ends the
+  access with OKAY.
 * Register accesses and the interrupt are unaffected in both cases.
 
 A timed-out window access followed by another

@@ -344,6 +344,8 @@ class Gdc:
                 old = self.master[word]
                 new = (old & ~lane_mask) | (data & lane_mask)
                 self.master[word] = new & CONFIG_FIELDS[word]
+                if word == ADDR_EPOCH_LEN:
+                    self.master[word] = max(self.master[word], E_MIN)
             self._config_written()
         elif word == ADDR_IRQ:
             if data & lane_mask & 1:
