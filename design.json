@@ -67,7 +67,8 @@
       "+test=collide",
       "+test=overrun",
       "+test=scan",
-      "+test=reset"
+      "+test=reset",
+      "+test=lms_delay"
     ]
   },
   "spec": "doc/gdc.rst",

@@ -41,6 +41,8 @@ module gdc_tb;
   localparam int RESET_MIN_HCLK  = 4;    // minimum hresetn low time in hclk cycles
   localparam int RESET_MIN_CORE  = 4;    // and in clk_core cycles
   localparam int L_EQ            = 8;
+  localparam int N_TAPS          = 4;    // the design's default, as in the vector cases
+  localparam int C0              = N_TAPS / 2;
 
   // AHB encodings
   localparam logic [1:0] IDLE   = 2'b00;
@@ -529,6 +531,7 @@ module gdc_tb;
   localparam int SRC_RANDOM  = 2;  // random valid samples
   localparam int SRC_GAPPY   = 3;  // random samples, some invalid
   localparam int SRC_INVALID = 4;  // invalid zeros
+  localparam int SRC_PILOT   = 5;  // the block's own pilot on every lane
 
   int     src_mode   = SRC_ZERO;
   bit     inject_gap = 1'b0;
@@ -562,6 +565,59 @@ module gdc_tb;
 
   function automatic logic [10:1] lfsr_next(input logic [10:1] state);
     lfsr_next = {state[9:1], state[3] ^ state[10]};
+  endfunction
+
+  // Pilot channel: each lane carries pilot_out at its own delay and phase
+  localparam int  EPOCH_LENGTH  = E_MIN * FRAME;
+  localparam int  LANE_DELAY [4] = '{6, 7, 5, 8};
+  localparam real AMPLITUDE     = 5.0;
+  localparam real NOISE_RMS     = 0.6;
+  real         lane_phase [4] = '{0.3, 1.1, -0.7, 2.0};
+  logic        chip_ring [16];
+  logic [31:0] noise_state  = 32'h1;
+  longint      record_from  = -1;
+  int          record_valid = 0;
+  logic [63:0] trk_record [EPOCH_LENGTH];
+
+  // Draw from xorshift32, uniform in (0, 1]
+  function automatic real noise_uniform();
+    noise_state = noise_state ^ (noise_state << 13);
+    noise_state = noise_state ^ (noise_state >> 17);
+    noise_state = noise_state ^ (noise_state << 5);
+    return (real'(noise_state) + 1.0) / 4294967296.0;
+  endfunction
+
+  // Box-Muller
+  function automatic real noise_gauss();
+    real radius;
+    real angle;
+    radius = $sqrt(-2.0 * $ln(noise_uniform()));
+    angle  = 6.283185307179586 * noise_uniform();
+    return radius * $cos(angle);
+  endfunction
+
+  // Build sample n of every lane, rounded and clipped to 4 bits
+  function automatic logic [31:0] pilot_sample(input longint n);
+    logic [31:0] word;
+    real         level;
+    real         field;
+    int          value;
+    word = 32'h0;
+    for (int lane = 0; lane < 4; lane++) begin
+      level = 0.0;
+      if (n >= LANE_DELAY[lane])
+        level = chip_ring[(n - LANE_DELAY[lane]) % 16] ? -AMPLITUDE : AMPLITUDE;
+      for (int part = 0; part < 2; part++) begin
+        field = level * (part == 0 ? $cos(lane_phase[lane]) : $sin(lane_phase[lane])) + NOISE_RMS * noise_gauss();
+        value = $rtoi($floor(field + 0.5));
+        if (value > 7)
+          value = 7;
+        if (value < -8)
+          value = -8;
+        word[8 * lane + 4 - 4 * part +: 4] = 4'(value);
+      end
+    end
+    return word;
   endfunction
 
   always @(negedge core_clk) begin
@@ -617,6 +673,17 @@ module gdc_tb;
         fail($sformatf("pilot_out = %b, expected %b (chip %0d, divider %0d)", pilot_out, pil_lfsr[10], pil_chips, pil_div));
     end
 
+    // Keep the chips for the pilot channel and record its outputs
+    if (pil_state == 2) begin
+      chip_ring[(pil_edge - 1) % 16] = pilot_out;
+      j = pil_edge - L_EQ - record_from;
+      if (record_from >= 0 && j >= 0 && j < EPOCH_LENGTH) begin
+        trk_record[j] = trk_iq;
+        if (trk_valid === 1'b1)
+          record_valid++;
+      end
+    end
+
     if (zero_check && (trk_iq !== 64'h0))
       fail($sformatf("trk_iq = %016h while only zero samples enter", trk_iq));
 
@@ -637,6 +704,10 @@ module gdc_tb;
         SRC_INVALID: begin
           adc_valid = 1'b0;
           adc_iq    = 32'h0;
+        end
+        SRC_PILOT: begin
+          adc_valid = 1'b1;
+          adc_iq    = pil_state == 2 ? pilot_sample(pil_edge + 1) : 32'h0;
         end
         default: begin
           adc_valid = 1'b1;
@@ -2280,6 +2351,145 @@ module gdc_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // LMS delay alignment
+  // ------------------------------------------------------------------
+  localparam int LMS_EPOCHS  = 20;
+  localparam int SHIFT_REACH = 4;
+  int lane_taps [4][N_TAPS];
+
+  // Read the taps of one lane and bin through the TAPS window
+  task automatic read_taps(input int lane, input int bin);
+    logic [31:0] word;
+    int          waits;
+    for (int k = 0; k < N_TAPS; k++) begin
+      if (k % 2 == 0)
+        win_read(taps_addr(lane, bin, k / 2), word, waits);
+      lane_taps[lane][k] = int'($signed(word[16 * (k % 2) +: 16]));
+    end
+  endtask
+
+  // Lowest k of largest magnitude
+  function automatic int tap_peak(input int lane);
+    int peak;
+    peak = 0;
+    for (int k = 1; k < N_TAPS; k++) begin
+      if ((lane_taps[lane][k] < 0 ? -lane_taps[lane][k] : lane_taps[lane][k])
+          > (lane_taps[lane][peak] < 0 ? -lane_taps[lane][peak] : lane_taps[lane][peak]))
+        peak = k;
+    end
+    return peak;
+  endfunction
+
+  function automatic string taps_text(input int lane);
+    string text;
+    text = $sformatf("%0d", lane_taps[lane][0]);
+    for (int k = 1; k < N_TAPS; k++)
+      text = {text, $sformatf(" %0d", lane_taps[lane][k])};
+    return text;
+  endfunction
+
+  // Normalised cross-correlation of a lane's output with lane 0's output
+  // shift samples later, over the recorded epoch
+  function automatic real output_match(input int lane, input int shift);
+    longint cross_real;
+    longint cross_imag;
+    longint lane_power;
+    longint reference_power;
+    longint lane_i;
+    longint lane_q;
+    longint reference_i;
+    longint reference_q;
+    cross_real      = 0;
+    cross_imag      = 0;
+    lane_power      = 0;
+    reference_power = 0;
+    for (int n = SHIFT_REACH; n < EPOCH_LENGTH - SHIFT_REACH; n++) begin
+      lane_i      = longint'($signed(trk_record[n][16 * lane + 8 +: 8]));
+      lane_q      = longint'($signed(trk_record[n][16 * lane +: 8]));
+      reference_i = longint'($signed(trk_record[n + shift][15:8]));
+      reference_q = longint'($signed(trk_record[n + shift][7:0]));
+      cross_real      += reference_i * lane_i + reference_q * lane_q;
+      cross_imag      += reference_i * lane_q - reference_q * lane_i;
+      lane_power      += lane_i * lane_i + lane_q * lane_q;
+      reference_power += reference_i * reference_i + reference_q * reference_q;
+    end
+    if (lane_power == 0 || reference_power == 0)
+      return 0.0;
+    return $sqrt(real'(cross_real) ** 2 + real'(cross_imag) ** 2) / $sqrt(real'(lane_power) * real'(reference_power));
+  endfunction
+
+  task automatic test_lms_delay();
+    int    offset;
+    int    peak;
+    int    best;
+    real   match [2 * SHIFT_REACH + 1];
+    string text;
+    noise_state  = $urandom | 32'h1;
+    record_from  = (LMS_EPOCHS - 1) * EPOCH_LENGTH;
+    record_valid = 0;
+    src_mode     = SRC_PILOT;
+    reset_min();
+    wait_status(ST_CORE_READY, ST_CORE_READY, 40, "CORE_READY after reset");
+
+    note($sformatf("pilot on every lane at delays %0d %0d %0d %0d samples, amplitude %0.1f, noise %0.1f LSB rms",
+                   LANE_DELAY[0], LANE_DELAY[1], LANE_DELAY[2], LANE_DELAY[3], AMPLITUDE, NOISE_RMS));
+    sq_begin();
+    sq_add(NONSEQ, 1'b1, A_EPOCH_LEN, 1'b1, 3'd2, SINGLE, 32'd64, 0);
+    sq_add(NONSEQ, 1'b1, A_CODE, 1'b1, 3'd2, SINGLE, 32'h0C00, 0);
+    sq_add(NONSEQ, 1'b1, A_MU, 1'b1, 3'd2, SINGLE, 32'd9, 0);
+    sq_add(NONSEQ, 1'b1, A_CTRL, 1'b1, 3'd2, SINGLE, CTRL_ENABLE | CTRL_KAL_EN | CTRL_LMS_EN, 0);
+    sq_finish("configuration");
+    expect_pilot_start(0, "enable");
+    wait_pilot(400, "enable");
+
+    // Read bin 0 after each pass
+    // A pass ends within about 2,400 cycles of its event, so the reads wait
+    // 3,000 samples after the boundary and never meet the engine's lane hold.
+    for (int epoch = 2; epoch <= LMS_EPOCHS; epoch++) begin
+      while (pil_edge < (epoch - 1) * EPOCH_LENGTH + 3000)
+        @(negedge core_clk);
+      text = $sformatf("pass %0d", epoch - 1);
+      for (int lane = 1; lane < 4; lane++) begin
+        read_taps(lane, 0);
+        text = {text, $sformatf(", lane %0d taps %s (offset %0d)", lane, taps_text(lane), C0 - tap_peak(lane))};
+      end
+      note(text);
+    end
+
+    // Check the last taps read for an impulse at c0 - d
+    for (int lane = 1; lane < 4; lane++) begin
+      offset = LANE_DELAY[lane] - LANE_DELAY[0];
+      peak   = tap_peak(lane);
+      if (peak != C0 - offset || lane_taps[lane][peak] <= 12000)
+        fail($sformatf("lane %0d at offset %0d: taps %s, largest %0d at k = %0d, expected above 12000 at k = %0d",
+                       lane, offset, taps_text(lane), lane_taps[lane][peak], peak, C0 - offset));
+    end
+
+    // Check the outputs of the last epoch against lane 0
+    while (pil_edge < LMS_EPOCHS * EPOCH_LENGTH + L_EQ)
+      @(negedge core_clk);
+    if (record_valid != EPOCH_LENGTH)
+      fail($sformatf("trk_valid high for %0d of the %0d samples of the last epoch", record_valid, EPOCH_LENGTH));
+    for (int lane = 1; lane < 4; lane++) begin
+      best = -SHIFT_REACH;
+      text = "";
+      for (int shift = -SHIFT_REACH; shift <= SHIFT_REACH; shift++) begin
+        match[shift + SHIFT_REACH] = output_match(lane, shift);
+        if (match[shift + SHIFT_REACH] > match[best + SHIFT_REACH])
+          best = shift;
+        text = {text, $sformatf(" %0.2f", match[shift + SHIFT_REACH])};
+      end
+      note($sformatf("lane %0d against lane 0, shifts %0d to %0d:%s, best %0.3f at %0d", lane, -SHIFT_REACH,
+                     SHIFT_REACH, text, match[best + SHIFT_REACH], best));
+      if (best != 0 || match[best + SHIFT_REACH] <= 0.9)
+        fail($sformatf("lane %0d output: correlation with lane 0 peaks at %0.3f at shift %0d, expected above 0.9 at 0",
+                       lane, match[best + SHIFT_REACH], best));
+    end
+
+    reg_expect(A_EVENT_COUNT, 32'h0, ALL, "no dirty epoch or overrun");
+  endtask
+
+  // ------------------------------------------------------------------
   // Main
   // ------------------------------------------------------------------
   real    period_ns = 13.333;
@@ -2329,6 +2539,7 @@ module gdc_tb;
       "overrun":   begin watchdog_ns = 20_000_000; fork watchdog(); join_none test_overrun(); end
       "scan":      begin watchdog_ns = 10_000_000; fork watchdog(); join_none test_scan(); end
       "reset":     begin watchdog_ns = 20_000_000; fork watchdog(); join_none test_reset(); end
+      "lms_delay": begin watchdog_ns = 10_000_000; fork watchdog(); join_none test_lms_delay(); end
       default:     fail($sformatf("unknown test %s", test_name));
     endcase
     finish_run();
