@@ -16,19 +16,25 @@ tclk) and two modes (func, shift).
 
 ![Layout of run r18](runs/r18/layout_small.png)
 
-The block is signed off. Run r18 (`runs/r18.rst`), one `make signoff` of
-a clean checkout of dbbb642, gives SIGNOFF PASS of the sign-off command,
-30 checks passed, in both modes at ss, tt and ff, and every check of the
-project's own passes on its final database. The `signoff run
-signoff/gdc.toml --release` after it passed too. Release 1.0 is dbbb642
-(see Release). The figures below are r18's.
+The current RTL is not yet signed off. Release 1.0 (dbbb642) was signed
+off by run r18 (`runs/r18.rst`): one `make signoff` of a clean checkout
+gave SIGNOFF PASS of the sign-off command, 30 checks passed, in both modes
+at ss, tt and ff, with every check of the project's own passing, and
+`signoff run signoff/gdc.toml --release` passed after it. Since then the
+LMS step fits the taps along the correlator's lag axis (19b8e93), which
+changes the RTL, and the configuration transfer bank is a qualified
+crossing in the sign-off configuration (8a17c95). Run r19 of 2d9750b, a
+new `make signoff`, has not finished. The figures below are r18's, of
+release 1.0.
 
 ## RTL freeze
 
-The RTL is frozen at commit da18b1a ("Clear the core reset copy from
-hresetn in scan mode"). That change came from the scan flush test, which
-found chain 7 of run r04 unable to shift. A later RTL change must name the
-report, review or failing test behind it.
+The RTL was frozen at commit da18b1a ("Clear the core reset copy from
+hresetn in scan mode"), after the scan flush test found chain 7 of run r04
+unable to shift. It has changed once since, at 19b8e93, in the LMS unit's
+response store: the model test `test_lms_aligns_lanes_with_lane_zero` and
+the bench run `lms_delay` fail without that change. A later RTL change
+must name the report, review or failing test behind it.
 
 ## Targets and results
 
