@@ -66,9 +66,8 @@
       "+test=cdc",
       "+test=collide",
       "+test=overrun",
-      "+test=scan",
       "+test=reset",
-      "+test=lms_delay"
+      "+test=lms_delay,scan"
     ]
   },
   "spec": "doc/gdc.rst",

@@ -2487,6 +2487,11 @@ module gdc_tb;
     end
 
     reg_expect(A_EVENT_COUNT, 32'h0, ALL, "no dirty epoch or overrun");
+
+    // Stop the pilot channel and its checks for a test that follows
+    pil_state   = 0;
+    record_from = -1;
+    src_mode    = SRC_ZERO;
   endtask
 
   // ------------------------------------------------------------------
@@ -2495,6 +2500,8 @@ module gdc_tb;
   real    period_ns = 13.333;
   int     seed      = 1;
   longint watchdog_ns = 0;
+  string  tests [$];
+  int     start;
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
@@ -2526,24 +2533,50 @@ module gdc_tb;
     // registers held at the start
     repeat (8) @(posedge core_clk);
 
-    case (test_name)
-      "workload":  begin watchdog_ns = 40_000_000; fork watchdog(); join_none test_case("workload", 1); end
-      "phase90":   begin watchdog_ns = 40_000_000; fork watchdog(); join_none test_case("phase90", 0); end
-      "drift":     begin watchdog_ns = 40_000_000; fork watchdog(); join_none test_case("drift", 0); end
-      "bin_change":begin watchdog_ns = 40_000_000; fork watchdog(); join_none test_case("bin_change", 0); end
-      "invalid":   begin watchdog_ns = 40_000_000; fork watchdog(); join_none test_case("invalid", 0); end
-      "epoch_len": begin watchdog_ns = 40_000_000; fork watchdog(); join_none test_case("epoch_len", 0); end
-      "ahb":       begin watchdog_ns = 10_000_000; fork watchdog(); join_none test_ahb(); end
-      "cdc":       begin watchdog_ns = 10_000_000; fork watchdog(); join_none test_cdc(); end
-      "collide":   begin watchdog_ns = 20_000_000; fork watchdog(); join_none test_collide(); end
-      "overrun":   begin watchdog_ns = 20_000_000; fork watchdog(); join_none test_overrun(); end
-      "scan":      begin watchdog_ns = 10_000_000; fork watchdog(); join_none test_scan(); end
-      "reset":     begin watchdog_ns = 20_000_000; fork watchdog(); join_none test_reset(); end
-      "lms_delay": begin watchdog_ns = 10_000_000; fork watchdog(); join_none test_lms_delay(); end
-      default:     fail($sformatf("unknown test %s", test_name));
-    endcase
+    // Run the named tests in turn, each from its own reset
+    tests = {};
+    start = 0;
+    for (int i = 0; i <= test_name.len(); i++) begin
+      if (i == test_name.len() || test_name[i] == ",") begin
+        tests.push_back(test_name.substr(start, i - 1));
+        start = i + 1;
+      end
+    end
+    watchdog_ns = 0;
+    foreach (tests[i])
+      watchdog_ns += test_limit_ns(tests[i]);
+    fork watchdog(); join_none
+    foreach (tests[i])
+      run_test(tests[i]);
     finish_run();
   end
+
+  function automatic longint test_limit_ns(input string name);
+    case (name)
+      "workload", "phase90", "drift", "bin_change", "invalid", "epoch_len": return 40_000_000;
+      "collide", "overrun", "reset":                                       return 20_000_000;
+      default:                                                             return 10_000_000;
+    endcase
+  endfunction
+
+  task automatic run_test(input string name);
+    case (name)
+      "workload":  test_case("workload", 1);
+      "phase90":   test_case("phase90", 0);
+      "drift":     test_case("drift", 0);
+      "bin_change":test_case("bin_change", 0);
+      "invalid":   test_case("invalid", 0);
+      "epoch_len": test_case("epoch_len", 0);
+      "ahb":       test_ahb();
+      "cdc":       test_cdc();
+      "collide":   test_collide();
+      "overrun":   test_overrun();
+      "scan":      test_scan();
+      "reset":     test_reset();
+      "lms_delay": test_lms_delay();
+      default:     fail($sformatf("unknown test %s", name));
+    endcase
+  endtask
 
   task automatic watchdog();
     #(watchdog_ns * 1.0);

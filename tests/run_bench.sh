@@ -1,6 +1,6 @@
 #!/bin/sh
 # Build the gdc testbench with Verilator and run every bench test.
-# Usage: tests/run_bench.sh [test ...]   (default: all thirteen)
+# Usage: tests/run_bench.sh [test[,test...] ...]   (default: the twelve sign-off runs)
 set -u
 cd "$(dirname "$0")/.."
 
@@ -35,7 +35,7 @@ verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -Wno-ZERODLY -Wno-MU
   exit 1
 }
 
-tests=${*:-"workload phase90 drift bin_change invalid epoch_len ahb cdc collide overrun scan reset lms_delay"}
+tests=${*:-"workload phase90 drift bin_change invalid epoch_len ahb cdc collide overrun reset lms_delay,scan"}
 failed=0
 for test in $tests; do
   start=$(date +%s.%N)
