@@ -961,7 +961,12 @@ enable net with a sink 970 um from its driver on met1 and met2 (0.872 ns
 of slew at ss, against 0.523 ns in the flow's route). In run r18, the run of
 release 1.0, tclk's latest flop in shift at ss came at 3.441 ns,
 clk_core's in func at 3.336 ns, and the spread of the unscheduled flops
-at ss was 0.392 ns.
+at ss was 0.392 ns. In run r19 tclk's latest flop in shift at ss came at
+3.505 ns and the spread at ss was 0.653 ns, both over their limits: the
+trim round took the delay cell out of a branch that read 0.095 ns late
+(``clock_core_leaf_23``, behind lane stage 2's clock gate), which left it
+0.475 ns early, and the latest flops sit under ``clock_core_leaf_15``, a
+three-level leaf tree 1.35 ns deep behind ``clock_core_gate_2``.
 
 Latency budget
 --------------

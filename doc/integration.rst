@@ -40,18 +40,18 @@ Pins
 
 The pins are placed by the flow inside the windows given in the
 specification (Floorplan, Pins). Their exact positions can move from one
-run to the next, so take them from the LEF of the hand-off set. In run r18
-(its hand-off LEF, the same spans as r06's, r08's and r11's to r16's) they
-lay as below, with y and x from the die's lower left corner.
+run to the next, so take them from the LEF of the hand-off set. In run r19
+(its hand-off LEF) they lay as below, with y and x from the die's lower
+left corner.
 
 =====  ======  =====================================  ===========================
-Edge   Layer   Ports                                  Span in run r18
+Edge   Layer   Ports                                  Span in run r19
 =====  ======  =====================================  ===========================
 West   met3    adc_iq[31:0], adc_valid, pilot_out,    y = 983.62 to 1,029.86 um
                clk_core                               (clk_core at 1,018.98 um)
 East   met3    trk_iq[63:0] from the south, then      y = 945.54 to 1,032.58 um
                trk_valid (lane 0 lowest)
-North  met2    ahb_*, hclk, hresetn, irq_epoch,       x = 1,441.87 to 1,900.95 um
+North  met2    ahb_*, hclk, hresetn, irq_epoch,       x = 1,441.87 to 1,900.03 um
                tclk, scan_en, scan_mode,
                scan_in[7:0], scan_out[7:0]
 South  \-      none                                   \-
@@ -94,10 +94,10 @@ unscheduled flops, insertion_ns the latest arrival at any sink, and skew_ns
 the spread over the unscheduled flops. Use the row of the mode and corner
 that you time.
 
-In run r18 the mean arrivals at ss were 3.184 ns for clk_core and 3.209 ns
-for hclk in func, and 3.285 ns for tclk in shift; at tt 1.758, 1.762 and
-1.806 ns; at ff 1.162, 1.155 and 1.190 ns. The latest sink of tclk in
-shift at ss is at 3.441 ns, and clk_core's in func at ss at 3.336 ns.
+In run r19 the mean arrivals at ss were 3.225 ns for clk_core and 3.242 ns
+for hclk in func, and 3.263 ns for tclk in shift; at tt 1.781, 1.777 and
+1.798 ns; at ff 1.176, 1.164 and 1.188 ns. The latest sink of tclk in
+shift at ss is at 3.505 ns, and clk_core's in func at ss at 3.464 ns.
 
 Timing model and constraints
 ============================
@@ -185,7 +185,7 @@ edge. Chain 0 starts on the register tree and passes one lockup latch; the
 other chains are on the core tree. Shift length is the number of flops in
 the longest chain. The final run's chain lengths are in
 ``build/gdc/reports/scan_chains_measured.txt``, written by
-``make scan-flush``. In run r18 the chains held 1,146 to 1,147 flops.
+``make scan-flush``. In run r19 the chains held 1,146 to 1,147 flops.
 
 Drive the test ports in this order (the specification, Scan, gives each
 step's reason):
@@ -207,7 +207,7 @@ Power
 
 The block's VDD and VSS pins are its met5 straps, which run across the full
 width of the block at a 27.2 um pitch and end on the west and east die
-edges. Join the chip grid to the strap ends on both edges. In run r18 each
+edges. Join the chip grid to the strap ends on both edges. In run r19 each
 rail had 73 straps, so 146 ends, and these are the feed points of the
 sign-off drop check.
 
@@ -217,7 +217,7 @@ chip grid's own drop up to the strap ends adds to it and must be budgeted at
 the chip. The figure assumes each SRAM at 10 mW and the cells at the power of
 the testbench's workload run. The final run's figure is ir_drop_pct among
 the figures of the sign-off report (``build/signoff/gdc/report.json``). Run
-r18 measured 0.388% (6.98 mV) on the worse rail, an estimate (see
+r19 measured 0.388% (6.98 mV) on the worse rail, an estimate (see
 Estimates). If the chip feeds fewer strap ends, the block's drop is larger
 than its figure.
 
@@ -237,10 +237,12 @@ that passes through an SRAM is therefore an estimate:
 What was run
 ============
 
-The figures in this document come from run r18, the run of release 1.0,
-and its pins from the LEF that ``make views`` wrote from r18's final
-database. The sign-off command gave SIGNOFF PASS on r18, and every
-project check passed on it.
+The figures in this document come from run r19, and its pins from the LEF
+that ``make views`` wrote from r19's final database. The sign-off command
+gave SIGNOFF PASS on r19's final database.
+The project's clock-tree check missed two of its limits on r19: 3.505 ns
+of insertion delay in shift at ss (limit 3.5 ns) and 0.653 ns of skew
+among the unscheduled flops at ss (limit 0.6 ns).
 ``make signoff`` builds the block from a clean checkout to GDS. It then runs
 the sign-off command on the final database in both modes at ss, tt and ff,
 the project's own checks (``make checks``) and the scan flush.

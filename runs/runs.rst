@@ -44,11 +44,16 @@ the ECO's own extraction, and it has no cell count or area.
 r18 is one clean ``make signoff`` at dbbb642; its figures are sign-off's,
 which gave SIGNOFF PASS, and every own check passed. It is the run of
 release 1.0.
+r19 is one ``make signoff`` of the mended LMS RTL, started at 19b8e93 and
+moved to 2d9750b after the floorplan (same stage inputs), and judged at
+02ce07e (see its record); its figures are sign-off's, which gave
+SIGNOFF PASS at 02ce07e, and the clock-tree check missed its insertion and skew
+limits.
 
 Area is the standard-cell area at the stage reached, without macros, tap,
 fill or decap cells: r02 and r03 from the floorplan check of the placed
 database, r04 from the flow's design area after the tree less the tap
-cells, r05, r06, r09, r11 to r16 and r18 from sign-off's cell_area_um2. r01
+cells, r05, r06, r09, r11 to r16, r18 and r19 from sign-off's cell_area_um2. r01
 has only its synthesised area, marked (s).
 
 =====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========  ===========
@@ -71,4 +76,5 @@ r15    caae89c      GDS        4         +0.139     0.000       +0.130    0     
 r16    794421f      GDS        4         +0.110     0.000       +0.145    0      0              83,831      963,690
 r17    1b2a438      ECO (x)    4         +0.070     0.000       +0.132    0      \-             \-           \-
 r18    dbbb642      GDS        4         +0.049     0.000       +0.147    0      0              83,396      962,556
+r19    2d9750b      GDS        4         +0.046     0.000       +0.146    0      0              83,645      966,896
 =====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========  ===========

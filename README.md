@@ -14,18 +14,20 @@ The block is flat, in sky130hd, at 75 MHz (clk_core, 13.333 ns) at
 ss_100C_1v60, with six kit SRAM macros, three clocks (clk_core, hclk,
 tclk) and two modes (func, shift).
 
-![Layout of run r18](runs/r18/layout_small.png)
+![Layout of run r19](runs/r19/layout_small.png)
 
-The current RTL is not yet signed off. Release 1.0 (dbbb642) was signed
-off by run r18 (`runs/r18.rst`): one `make signoff` of a clean checkout
-gave SIGNOFF PASS of the sign-off command, 30 checks passed, in both modes
-at ss, tt and ff, with every check of the project's own passing, and
-`signoff run signoff/gdc.toml --release` passed after it. Since then the
-LMS step fits the taps along the correlator's lag axis (19b8e93), which
-changes the RTL, and the configuration transfer bank is a qualified
-crossing in the sign-off configuration (8a17c95). Run r19 of 2d9750b, a
-new `make signoff`, has not finished. The figures below are r18's, of
-release 1.0.
+Run r19 (`runs/r19.rst`) is the layout of the current RTL, built by one
+`make signoff` at 2d9750b and judged at 02ce07e, whose changes since touch
+only the bench's run list and the written skew schedule. The sign-off
+command gives SIGNOFF PASS on it at 02ce07e, 29 checks passed, in both
+modes at ss, tt and ff (the run that recorded its figures); the release
+run (`--release`) was not finished when this was written. Two of the
+project's own limits are not met on it: the clock-tree check finds 3.505
+ns of insertion delay in shift at ss (limit 3.5 ns) and 0.653 ns of skew
+among the unscheduled flops at ss (limit 0.6 ns). The block is therefore
+not signed off at all of its targets, and r19 is no release. Release 1.0
+(dbbb642, run r18) met every target, but its LMS step doubles a lane's
+delay against lane 0 instead of removing it. The figures below are r19's.
 
 ## RTL freeze
 
@@ -38,35 +40,35 @@ must name the report, review or failing test behind it.
 
 ## Targets and results
 
-Function and layout figures are from run r18 (`runs/r18.rst`), one `make
-signoff` of a clean checkout of dbbb642, with sign-off's extraction of
-each corner for the project's own checks (reports in `runs/r18/checks/`).
+Function and layout figures are from run r19 (`runs/r19.rst`), with
+sign-off's extraction of each corner for the project's own checks (reports
+in `runs/r19/checks/`). The sign-off items are those of its run at 02ce07e.
 
-| Target | Requirement | Measured (r18) | Where | State |
+| Target | Requirement | Measured (r19) | Where | State |
 |---|---|---|---|---|
 | Throughput | 4 complex samples per clk_core cycle | 4.0 (`FIGURE samples_per_cycle`, workload run) | signoff bench | met |
-| Bench | every run passes on RTL | 17 of 17 items | signoff bench | met |
+| Bench | every run passes on RTL | every run passes (twelve runs, thirteen tests) | signoff bench | met |
 | Coverage | 90% lines and branches | 98.2% lines, 97.6% branches | signoff coverage | met |
 | Mutants | 85% of 30, 70% of 20 control | 100% of 30, 100% of 20 control | signoff mutants | met |
-| Setup | 0 ns, both modes, ss, tt, ff | +0.049 ns worst (func, ss, u_code's reference bit to lane 2's correlator sum) | signoff slack | met |
-| Hold | 0 ns, both modes, ss, tt, ff | +0.147 ns worst (ff) | signoff slack | met |
-| Electrical | 0.75 ns slew, Liberty capacitance | no pin over at any corner in either mode; worst slew 0.314 ns at ss | signoff electrical | met |
-| Clocks | clock-pin slew 150 ps at tt, port-register skew 0.5 ns func, 1.2 ns shift | all 13 items pass; clock-pin slew 136.7 ps at tt, port-register skew 0.170 ns func, 0.336 ns shift | signoff clocks | met |
-| Utilization at the floorplan | 48% (synthesised cells plus macros over core) | 48.00% | `make check-utilization` | met |
-| Die area | at most 4,863,000 um2 | 4,862,764 um2 | signoff goals | met |
-| Placed instances | about 39,000 (estimate) | 83,396 routed (N_TAPS = 4) | signoff placement | see Sizing |
-| Scan chains | 8, within 10%, lockup latch, no chain ending on a synchroniser's first stage, heads near scan_in, tails near scan_out | 8 chains of 1,146 to 1,147 flops; one lockup latch; heads 338 to 351 um from scan_in, tails 180 to 235 um from the north window (the floorplan check of r09's placement, which r18 shares); flush passes on r18's final netlist and fails on a broken chain | `make scan-flush`, `make check-scan_balance` | met |
-| Clock muxes | side by side at the core centre | at the core centre | r18 | met |
-| Insertion delay | at most 3.5 ns, both modes, every corner | tclk 3.441 ns in shift at ss; clk_core 3.336 ns and hclk 3.293 ns in func at ss; at most 1.889 ns at tt and ff | `make check-clock_tree` | met |
-| Skew among unscheduled flops | at most 0.6 ns | 0.392 ns ss, 0.263 ns tt, 0.189 ns ff | `make check-clock_tree` | met |
+| Setup | 0 ns, both modes, ss, tt, ff | +0.046 ns worst (func, ss, u_code's reference bit to lane 2's correlator sum) | signoff slack | met |
+| Hold | 0 ns, both modes, ss, tt, ff | +0.146 ns worst (ff) | signoff slack | met |
+| Electrical | 0.75 ns slew, Liberty capacitance | no pin over at any corner in either mode; worst slew 0.368 ns at ss | signoff electrical | met |
+| Clocks | clock-pin slew 150 ps at tt, port-register skew 0.5 ns func, 1.2 ns shift | all 13 items pass; clock-pin slew 121.0 ps at tt, port-register skew 0.110 ns func, 0.390 ns shift | signoff clocks | met |
+| Utilization at the floorplan | 48% (synthesised cells plus macros over core) | 48.01% | `make check-utilization` | met |
+| Die area | at most 4,863,000 um2 | 4,861,838 um2 | signoff goals | met |
+| Placed instances | about 39,000 (estimate) | 83,645 routed (N_TAPS = 4) | signoff placement | see Sizing |
+| Scan chains | 8, within 10%, lockup latch, no chain ending on a synchroniser's first stage, heads near scan_in, tails near scan_out | 8 chains of 1,146 to 1,147 flops; one lockup latch; flush passes on r19's final netlist and fails on a broken chain | `make scan-flush`, `make check-scan_balance` | met |
+| Clock muxes | side by side at the core centre | at the core centre | r19 | met |
+| Insertion delay | at most 3.5 ns, both modes, every corner | tclk 3.505 ns in shift at ss; clk_core 3.464 ns and hclk 3.327 ns in func at ss; at most 1.919 ns at tt and ff | `make check-clock_tree` | **not met** |
+| Skew among unscheduled flops | at most 0.6 ns | 0.653 ns ss, 0.374 ns tt, 0.246 ns ff | `make check-clock_tree` | **not met** |
 | Skew schedule | offsets within 2.0 ns, routed within 200 ps | all 22 entries within 0.200 ns of their corner's column at ss, tt and ff | `make check-skew_schedule` | met |
-| Hold buffers | under 8% of cell area | 0.37% | `make check-hold_buffers` | met |
-| Global route | no overflow | 0 | r18 | met |
+| Hold buffers | under 8% of cell area | 0.33% | `make check-hold_buffers` | met |
+| Global route | no overflow | 0 | r19 | met |
 | Detailed route | clean | every routing rule passes in sign-off's check | signoff routing | met |
 | Antennas | none | none | signoff antenna | met |
 | DRC and LVS | clean | both clean | signoff drc, lvs | met |
 | Static IR drop | 3% per rail, 10 mW per SRAM | 0.388% (6.98 mV), fed at the 146 met5 strap ends of each rail (typical SRAM views: estimate) | signoff ir | met |
-| Power | (reported) | 172.3 mW, SRAMs at 10 mW each (estimate) | signoff power | \- |
+| Power | (reported) | 172.4 mW, SRAMs at 10 mW each (estimate) | signoff power | \- |
 | Four-state reset | no control output unknown after reset | passes on the synthesised and final netlists; fails on its bad input | `make four-state` | met |
 
 ## Sizing and outline
@@ -85,16 +87,16 @@ after synthesis, with the flow's settings (ABC speed script), at commit
 N_TAPS = 4 is nearest the planned 39,000 placed instances and is the
 default. The fixed part (correlators, history control, engines, register
 port) is larger than the plan's estimate: the count stays above 39,000 at
-every N_TAPS. At commit 3805f4e synthesis gives 67,112 cells
-(676,255 um2) and placement 75,185 instances.
+every N_TAPS. In run r19 synthesis gives 67,117 cells (676,215 um2).
 
 The core follows from 48% utilization by the plan's definition:
-(676,255 um2 of cells + 1,613,405 um2 of macros) / 0.48 = 4.77 mm2.
+(676,215 um2 of cells + 1,613,405 um2 of macros) / 0.48 = 4.77 mm2.
+In r19:
 
 | | Width | Height | Area |
 |---|---|---|---|
-| Core | 2,395.68 um | 1,991.04 um | 4.770 mm2 |
-| Die | 2,415.92 um | 2,012.80 um | 4.863 mm2 |
+| Core | 2,395.22 um | 1,991.04 um | 4.769 mm2 |
+| Die | 2,415.46 um | 2,012.80 um | 4.862 mm2 |
 
 The core is wider than 2,200 um, so u_taps stays in the south row.
 
@@ -124,14 +126,15 @@ You need these tools, as installed on the project's machines:
 | `make four-state` | Icarus Verilog run of the synthesised and final netlists; no control output may be unknown after reset |
 | `make scan-flush` | Shifts a pattern through all eight chains of the final netlist and reports their lengths |
 | `make floorplan-check` | The project's check of utilization, macro rows, channels, pin sides, layers, scan flops, chains, chain ends and lockup latches |
-| `sh tests/run_bench.sh [test ...]` | The bench's twelve runs with Verilator, outside signoff |
+| `sh tests/run_bench.sh [test[,test...] ...]` | The sign-off command's twelve bench runs (thirteen tests) with Verilator, outside signoff |
 
 `.ci/run` installs Icarus Verilog when it is missing and the Python
 packages into a virtual environment, and calls `make test`. From a fresh
-clone of commit 19ba3f6 with an empty HOME, on 7 of the machine's 15 cores
-(`taskset`), it passed in 930 s (15 min 30 s; `make test` itself 921 s,
-most of it the sign-off command's function check), with the other cores
-idle. At 6d27ac7, beside run r18 on 8 other cores, it took 1,011 s.
+clone of commit 02ce07e with an empty HOME, on 7 of the machine's 15 cores
+(`taskset`), it passed in 1,320 s (22 min; `make test` itself 1,312 s,
+most of it the sign-off command's function check), while a sign-off run
+used the other cores. At 19b8e93, on 4 cores beside run r19's flow, it
+took 1,065 s.
 
 `build/` holds every result. Each flow stage reruns only when the hash of
 its inputs changes.
@@ -156,60 +159,47 @@ Closed:
 
 - Specification (`doc/gdc.rst`), with its floorplan, power grid, clock and
   scan chapters; interface rules; integration notes; review table.
-- Bit-exact model with 20 tests; six vector cases.
-- Full RTL at N_TAPS = 4, frozen at da18b1a; bench of twelve runs, all
-  passing under signoff; coverage and mutants above their bars. The last
-  surviving control mutant (`!engine_reads_pending` inverted in the
-  engine's LMS start) is caught by the collide run's hold sweep.
+- Bit-exact model with 22 tests; six vector cases. The LMS step fits the
+  taps along the correlator's lag axis, so that each lane's taps converge
+  to an impulse at c0 - d and its output is aligned with lane 0's; a model
+  test and the bench run `lms_delay` drive lanes at whole-sample delays of
+  both signs and check it, and both fail on the earlier RTL and model.
+- Full RTL at N_TAPS = 4; bench of thirteen tests in the sign-off
+  command's twelve runs, all passing under signoff; coverage and mutants
+  above their bars.
 - Floorplan: SRAM edges on the gcell grid, u_taps and u_kstate facing the
   core (chosen by a global route of both, `runs/floorplan_study.rst`), local
   ties for constant SRAM inputs. Global route with no overflow (r06 to
-  r18).
-- Every check of the sign-off command passes on r18
-  (`runs/r18/signoff_run.txt`): setup and hold in both modes at every
-  corner, electrical, clocks, antennas, routing rules, DRC, LVS, IR drop,
-  power, equivalence, gate-level simulation, crossings, bench, coverage,
-  mutants, goals, and the record of figures (`runs/signoff.csv`, written
-  by r12's sign-off run; r18's figures lie within its 2%). The whole
-  command passed on r12, r13 and r15 too, and failed on electrical on r14
-  and r16.
-- Clock trees built by script: skew under 0.6 ns at ss, tt and ff after
-  routing (r09, r12 to r16, r18). Each SRAM clock pin has a clkbuf_16
-  leaf, whose gate area keeps most antenna diodes off its up to 2 mm trunk
-  (r11's clkbuf_4 leaf drew 40, and the wire went half onto met1 and
-  met2); trunks over 1.5 mm hang on the head buffer.
-- Insertion delay at most 3.5 ns in both modes at every corner (r18:
-  3.441 ns in shift at ss). The ECO routes a clock net whose pins a round
-  leaves unchanged within the guides of the round's input, from the port
-  trunks down to the kit builder's leaf level (since 794421f): the global
-  router does not hold clock nets to met3 and met4, and r15's repair round
-  had moved u_engine's clock gate output onto 110 um of met4 (29 before),
-  which made four branches 0.11 ns later and tclk's latest flop 3.524 ns.
-  The ECO also takes the tree stage's delay cells out of an unscheduled
-  branch that routes more than 0.08 ns late (0.15 ns up to r15) and trims
-  it again, and keeps a branch early rather than let an added delay cell
-  leave it more than 0.05 ns late (every skew-schedule entry within 0.2 ns
-  in r14 to r18).
-- Electrical: r16's slew miss (a scan enable pin at 0.872 ns after the
-  ECO's new global route put its 970 um net on met1 and met2) is gone.
-  Since b2790bc every net that a round leaves unchanged keeps its input
-  guides, since 8d0c12b the driver of each load still over 75% of the
-  slew limit after `repair_design` goes one drive strength up, and since
-  802db0f a mend round runs when the report round finds a miss (it did
-  not need to run in r18). No pin is over a limit in r18.
+  r19).
+- Sign-off of r19's layout: every check of the sign-off command passes at
+  02ce07e (`runs/r19/signoff_record_run_02ce07e.txt`): setup and hold in
+  both modes at every corner, electrical, clocks, antennas, routing rules,
+  DRC, LVS, IR drop, power, equivalence, gate-level simulation, crossings,
+  bench, coverage, mutants and goals; that run wrote the figures of
+  `runs/signoff.csv`. At 2d9750b it failed on the bench's run count and on
+  the record, as `runs/r19.rst` describes.
+- Crossings: the configuration transfer bank is judged as a qualified
+  crossing, captured only behind the request synchroniser (40 crossings in
+  r19's check).
+- Electrical: no pin is over a limit in r19. Since b2790bc every net that
+  an ECO round leaves unchanged keeps its input guides, since 8d0c12b the
+  driver of each load still over 75% of the slew limit after
+  `repair_design` goes one drive strength up, and since 802db0f a mend
+  round runs when the report round finds a miss (it did not need to run in
+  r19).
 - The global router's stop in the ECO's antenna repair (GRT-0183, heap
-  underflow during 3D maze routing, r17) is caught: since 4ab2c10 the
-  round routes every net again after that error and repairs with diodes
-  only. r18 met the error on the same net as r17 and ended clean through
-  the fallback.
+  underflow during 3D maze routing, r17 and r18) is caught: since 4ab2c10
+  the round routes every net again after that error and repairs with
+  diodes only. r19 did not meet the error.
 - Scan: eight chains within one flop of each other, one lockup latch, heads
-  beside scan_in and tails near the north window. The flush passes on r18's
+  beside scan_in and tails near the north window. The flush passes on r19's
   final netlist and fails on its bad input.
-- Hold-buffer area 0.37% (r18).
+- Skew schedule: all 22 entries within 0.2 ns at ss, tt and ff (r14 to
+  r19). Hold-buffer area 0.33% (r19).
 - Hand-off views: `make views` built the GDS, LEF abstract, Liberty models
   (func at ss, tt, ff; shift at ss, ff, each corner in a session of its
   own), netlist, SPEF, integration SDCs and routed skew schedule from
-  r18's final database, and each view check passed and failed on its bad
+  r19's final database, and each view check passed and failed on its bad
   view.
 - The own clock checks read sign-off's extraction of each corner and fail
   on a SPEF that leaves nets with loads unannotated.
@@ -218,11 +208,22 @@ Closed:
 
 Open, and why:
 
+- Insertion delay and skew in r19 (see Targets). The ECO's trim round took
+  the tree stage's delay cell out of the branch behind
+  `clock_core_leaf_23` (one of the two leaves of lane stage 2's clock gate
+  in the engine), which read 0.095 ns late, and that left its 53 tap
+  registers 0.475 ns early at 2.811 ns; the trim adds a delay cell back
+  only when it leaves the branch at most 0.05 ns late, and none did. The
+  late end is the branch under `clock_core_leaf_15` (Kalman and engine
+  registers behind `clock_core_gate_2`), at up to 3.464 ns from clk_core
+  and 3.505 ns from tclk at ss; why that branch spreads so far was not
+  found. A repair would keep a delay cell whose removal overshoots, or put
+  a smaller delay in its place, and bring the late leaf in, and then needs
+  a whole sign-off again. It was not tried.
 - The worst setup path at ss is the broadcast of u_code's reference bit to
-  lane 2's correlator sum, at +0.049 ns in r18; r11 missed it by
-  0.022 ns, and trials since have missed it by up to 0.025 ns when the
-  ECO's route moved it. The mend round serves such a miss, but the margin
-  is small.
+  lane 2's correlator sum, at +0.046 ns in r19 (+0.049 ns in r18); earlier
+  trials missed it by up to 0.025 ns when the ECO's route moved it. The
+  mend round serves such a miss, but the margin is small.
 - Why the global router finds no path for the core tree's double-width
   trunk net in the ECO's antenna repair (GRT-0183) is not known; it is
   inside the router. The sign-off command's guide reports that the same
@@ -231,6 +232,9 @@ Open, and why:
 - The ECO's `repair_design` leaves some nets between the 0.5625 ns that
   its 25% slew margin aims at and the 0.75 ns limit; why is not known, and
   the upsizing step stands in for it.
+- In the bench, a run of `scan` followed by another test does not start
+  the second test; it ends without BENCH PASS, so it fails, but its
+  watchdog prints no error. The shared run puts `lms_delay` first.
 - The placed count is about twice the first estimate (see Sizing).
 - `make lvs` of the kit flow does not work as installed; LVS is left to
   `signoff`.
@@ -239,9 +243,12 @@ Open, and why:
 
 Release 1.0 is commit dbbb642. Run r18 (`runs/r18.rst`) is one `make
 signoff` of a clean checkout of it: SIGNOFF PASS, 30 checks, in both modes
-at ss, tt and ff, with every check of the project's own passing, the hand-off
-views built and checked, and the four-state check passing. `signoff run
-signoff/gdc.toml --release` then passed on the same checkout
-(`runs/r18/signoff_release_run.txt`). Later commits change only records
-and documents. To rebuild the release, check out dbbb642 and run `make
-signoff`; the hand-off set is in `build/gdc/handoff/`.
+at ss, tt and ff, with every check of the project's own passing, the
+hand-off views built and checked, and the four-state check passing.
+`signoff run signoff/gdc.toml --release` then passed on the same checkout
+(`runs/r18/signoff_release_run.txt`). Its LMS step doubles a lane's delay
+against lane 0 instead of removing it. To rebuild it, check out dbbb642
+and run `make signoff`; the hand-off set is in `build/gdc/handoff/`.
+
+No later commit is a release yet. To rebuild run r19, check out 02ce07e
+and run `make signoff`; its records and documents are in later commits.
