@@ -94,9 +94,12 @@ passed are the same at 02ce07e):
 At 02ce07e, in r19's build, ``signoff run signoff/gdc.toml --record``
 (21:56 to 22:31, 7 cores) gave SIGNOFF PASS, 29 checks passed, with the
 same figures, and wrote ``runs/signoff.csv``
-(``r19/signoff_record_run_02ce07e.txt``). A release run
-(``--release``) at 3a796ea, whose only change is that file, started at
-about 22:45 on 14 cores; it had not finished when this was written.
+(``r19/signoff_record_run_02ce07e.txt``). ``signoff run signoff/gdc.toml
+--release`` at 3a796ea, whose only change is that file, ran from 23:26 to
+23:56 on 14 cores and gave SIGNOFF PASS, 30 checks passed, the record
+among them, with the same figures; its report marks the run as a release
+(``r19/signoff_release_run_3a796ea.txt``). r19 is still no release of the
+project, because of the own checks below.
 
 Own checks
 ==========

@@ -17,17 +17,18 @@ tclk) and two modes (func, shift).
 ![Layout of run r19](runs/r19/layout_small.png)
 
 Run r19 (`runs/r19.rst`) is the layout of the current RTL, built by one
-`make signoff` at 2d9750b and judged at 02ce07e, whose changes since touch
-only the bench's run list and the written skew schedule. The sign-off
-command gives SIGNOFF PASS on it at 02ce07e, 29 checks passed, in both
-modes at ss, tt and ff (the run that recorded its figures); the release
-run (`--release`) was not finished when this was written. Two of the
-project's own limits are not met on it: the clock-tree check finds 3.505
-ns of insertion delay in shift at ss (limit 3.5 ns) and 0.653 ns of skew
-among the unscheduled flops at ss (limit 0.6 ns). The block is therefore
-not signed off at all of its targets, and r19 is no release. Release 1.0
-(dbbb642, run r18) met every target, but its LMS step doubles a lane's
-delay against lane 0 instead of removing it. The figures below are r19's.
+`make signoff` at 2d9750b and judged at 02ce07e and 3a796ea, whose changes
+since touch only the bench's run list, the written skew schedule and the
+record of figures. The sign-off command gives SIGNOFF PASS on it, 29
+checks in the run that recorded its figures and 30 in the release run
+(`signoff run signoff/gdc.toml --release`, which passed at 3a796ea), in
+both modes at ss, tt and ff. Two of the project's own limits are not met
+on it: the clock-tree check finds 3.505 ns of insertion delay in shift at
+ss (limit 3.5 ns) and 0.653 ns of skew among the unscheduled flops at ss
+(limit 0.6 ns). The block is therefore not signed off at all of its
+targets, and r19 is no release. Release 1.0 (dbbb642, run r18) met every
+target, but its LMS step doubles a lane's delay against lane 0 instead of
+removing it. The figures below are r19's.
 
 ## RTL freeze
 
@@ -177,7 +178,8 @@ Closed:
   DRC, LVS, IR drop, power, equivalence, gate-level simulation, crossings,
   bench, coverage, mutants and goals; that run wrote the figures of
   `runs/signoff.csv`. At 2d9750b it failed on the bench's run count and on
-  the record, as `runs/r19.rst` describes.
+  the record, as `runs/r19.rst` describes. The release run at 3a796ea
+  passed too (`runs/r19/signoff_release_run_3a796ea.txt`).
 - Crossings: the configuration transfer bank is judged as a qualified
   crossing, captured only behind the request synchroniser (40 crossings in
   r19's check).
