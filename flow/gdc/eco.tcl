@@ -220,6 +220,83 @@ set ::eco_late_limit 0.08
 # 3.5 ns insertion limit. Early arrivals stay within the schedule's
 # tolerance and cost no insertion delay.
 set ::eco_trim_late_limit 0.05
+# No branch leaves the trim farther from its target than it came: one that
+# ends more than this farther off is put back as it was, delay cells,
+# masters and driver, and its delay cell is then sized towards the target.
+# Taking a late branch's delay cell out can leave it far early, since the
+# smallest delay cell that the trim may add again can leave it later than
+# the late limit above.
+set ::eco_trim_guard 0.01
+
+# Error of each branch from its target after its mux, as clock_trim
+# measures it: the branch's mean clock-pin arrival, less its mux's arrival,
+# the reference and its offset. The register tree is held to the core
+# tree's arrival from tclk in shift, less its lead.
+proc eco_branch_errors {branches reference} {
+  set block [ord::get_db_block]
+  set_case_analysis 1 [get_ports scan_mode]
+  set mux_skew [expr {[clock_mux_arrival core] - [clock_mux_arrival reg]}]
+  set_case_analysis 0 [get_ports scan_mode]
+  set errors [dict create]
+  foreach branch $branches {
+    lassign $branch name tree offset cells driver
+    set mean [clock_mean [clock_leaf_pins [$block findInst $driver]]]
+    if {$mean eq ""} {
+      continue
+    }
+    set target [expr {$reference + $offset + ($tree eq "reg" ? $mux_skew - $::clock_trim_reg_lead : 0)}]
+    dict set errors $name [expr {$mean - [clock_mux_arrival $tree] - $target}]
+  }
+  unset_case_analysis [get_ports scan_mode]
+  return $errors
+}
+
+# Put a branch back as it came into the trim: the delay cells in front of
+# the cells that it kept come off, the kept cells get their masters back,
+# a driver split in this round loses its copy, and the delay cells taken
+# out go back in with their masters. Returns the branch record.
+proc eco_restore_branch {branch saved_cells saved_masters removed split} {
+  set block [ord::get_db_block]
+  lassign $branch name tree offset cells driver
+  set kept {}
+  foreach cell $saved_cells {
+    if {$cell ni $removed} {
+      lappend kept $cell
+    }
+  }
+  while {[llength $cells] > [llength $kept]} {
+    clock_remove_delay [$block findInst [lindex $cells 0]]
+    set cells [lrange $cells 1 end]
+  }
+  if {$split} {
+    set copy [$block findInst ${driver}_split]
+    set output [[clock_output $copy] getNet]
+    set driver_net [[clock_output [$block findInst $driver]] getNet]
+    foreach iterm [$output getITerms] {
+      if {![$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $driver_net
+      }
+    }
+    odb::dbInst_destroy $copy
+    odb::dbNet_destroy $output
+  }
+  foreach cell $saved_cells master $saved_masters {
+    if {$cell in $kept && [[[$block findInst $cell] getMaster] getName] ne $master} {
+      clock_swap [$block findInst $cell] $master
+    }
+  }
+  foreach cell [lreverse $saved_cells] master [lreverse $saved_masters] {
+    if {$cell ni $removed} {
+      continue
+    }
+    set delay [clock_insert_delay [$block findInst [lindex $cells 0]]]
+    clock_swap $delay $master
+    set cells [linsert $cells 0 [$delay getName]]
+  }
+  return [lreplace $branch 3 3 $cells]
+}
+
 proc eco_trim {} {
   set block [ord::get_db_block]
   set branches [clock_branches_load]
@@ -247,33 +324,141 @@ proc eco_trim {} {
     exit 1
   }
   set reference [expr {$total / $count}]
+  unset_case_analysis [get_ports scan_mode]
+
+  # Late unscheduled branches: one with delay cells in front of its driver
+  # loses them; one without has its driver split in two, which halves the
+  # load on its long wire (clock_split_drivers).
+  set late_delay {}
+  set late_split {}
   foreach item $others {
     lassign $item branch arrival
     lassign $branch name tree offset cells
-    if {$offset != 0 || $arrival - $reference <= $::eco_late_limit || ![string match *_delay_* [lindex $cells 0]]} {
+    if {$offset != 0 || $arrival - $reference <= $::eco_late_limit} {
       continue
     }
-    set removed 0
-    while {[string match *_delay_* [lindex $cells 0]]} {
-      clock_remove_delay [$block findInst [lindex $cells 0]]
-      set cells [lrange $cells 1 end]
-      incr removed
+    if {[string match *_delay_* [lindex $cells 0]]} {
+      lappend late_delay $name
+    } else {
+      lappend late_split $name
     }
-    lappend chosen [lreplace $branch 3 3 $cells]
-    puts [format "eco: %s arrives %+.3f ns from the reference; %d delay cells taken out in front of it" $name [expr {$arrival - $reference}] $removed]
+    lappend chosen $branch
+    puts [format "eco: %s arrives %+.3f ns from the reference" $name [expr {$arrival - $reference}]]
   }
-  unset_case_analysis [get_ports scan_mode]
-  puts [format "eco: %d of %d clock branches trimmed to %.3f ns after the mux" [llength $chosen] [llength $branches] $reference]
+
+  # What the guard needs to put a branch back
+  set before [eco_branch_errors $chosen $reference]
+  set saved [dict create]
+  foreach branch $chosen {
+    set cells [lindex $branch 3]
+    dict set saved [lindex $branch 0] [list $cells [lmap cell $cells {[[$block findInst $cell] getMaster] getName}]]
+  }
+
+  set removed [dict create]
+  set ready {}
+  foreach branch $chosen {
+    lassign $branch name tree offset cells
+    set gone {}
+    if {$name in $late_delay} {
+      while {[string match *_delay_* [lindex $cells 0]]} {
+        clock_remove_delay [$block findInst [lindex $cells 0]]
+        lappend gone [lindex $cells 0]
+        set cells [lrange $cells 1 end]
+      }
+      puts "eco: $name: [llength $gone] delay cells taken out in front of it"
+    }
+    dict set removed $name $gone
+    lappend ready [lreplace $branch 3 3 $cells]
+  }
+  set split {}
+  if {[llength $late_split]} {
+    set candidates {}
+    foreach branch $ready {
+      lassign $branch name tree offset cells driver
+      if {$name in $late_split} {
+        if {[$block findInst ${driver}_split] ne "NULL"} {
+          puts "eco: $name: no change left, its driver $driver is split already"
+        } else {
+          lappend candidates $branch
+        }
+      }
+    }
+    if {[llength $candidates]} {
+      # clock_split_drivers splits the drivers of the saved branches
+      clock_branches_save $candidates
+      clock_split_drivers 0.0
+      foreach branch $candidates {
+        lassign $branch name tree offset cells driver
+        if {[$block findInst ${driver}_split] ne "NULL"} {
+          lappend split $name
+        } else {
+          puts "eco: $name: no change left, its driver $driver drives fewer than four loads"
+        }
+      }
+    }
+  }
+  puts [format "eco: %d of %d clock branches trimmed to %.3f ns after the mux" [llength $ready] [llength $branches] $reference]
   # clock_trim saves the branches that it was given, so the others are put back after it
-  clock_branches_save $chosen
+  clock_branches_save $ready
   clock_trim $reference
   clock_trim $reference
-  set trimmed {}
-  foreach branch [clock_branches_load] {
-    dict set trimmed [lindex $branch 0] $branch
+
+  # The guard, on the parasitics of the changed nets
+  eco_parasitics
+  set trimmed [clock_branches_load]
+  set after [eco_branch_errors $trimmed $reference]
+  set restored {}
+  set result {}
+  foreach branch $trimmed {
+    set name [lindex $branch 0]
+    if {[dict exists $before $name] && [dict exists $after $name]
+        && abs([dict get $after $name]) > abs([dict get $before $name]) + $::eco_trim_guard} {
+      lassign [dict get $saved $name] saved_cells saved_masters
+      set branch [eco_restore_branch $branch $saved_cells $saved_masters [dict get $removed $name] [expr {$name in $split}]]
+      lappend restored $name
+    }
+    lappend result $branch
+  }
+  if {[llength $restored]} {
+    clock_drop_idle_gates
+    eco_parasitics
+    # A restored delay cell is sized towards the target; the walk keeps
+    # the best size that it tries, the restored one included.
+    set again [eco_branch_errors $result $reference]
+    set_case_analysis 0 [get_ports scan_mode]
+    foreach branch $result {
+      lassign $branch name tree offset cells driver
+      if {$name ni $restored || $tree ne "core" || ![string match *_delay_* [lindex $cells 0]] || ![dict exists $again $name]} {
+        continue
+      }
+      clock_walk [$block findInst [lindex $cells 0]] $::clock_trim_masters [clock_leaf_pins [$block findInst $driver]] \
+        [clock_mux_arrival core] [expr {$reference + $offset}] [dict get $again $name]
+    }
+    unset_case_analysis [get_ports scan_mode]
+    eco_parasitics
+  }
+  set final [eco_branch_errors $result $reference]
+  foreach branch $result {
+    set name [lindex $branch 0]
+    set note [expr {$name in $restored ? " (put back as it came)" : ($name in $split ? " (driver split)" : "")}]
+    set values {}
+    foreach errors [list $before $final] {
+      if {[dict exists $errors $name]} {
+        lappend values [format %+.3f [dict get $errors $name]]
+      } else {
+        lappend values unmeasured
+      }
+    }
+    puts [format "eco: trim guard %-42s %s -> %s ns%s" $name {*}$values $note]
+  }
+  puts "eco: [llength $restored] branches put back as they came, [llength $split] branch drivers split"
+
+  set done {}
+  foreach branch $result {
+    dict set done [lindex $branch 0] $branch
   }
   clock_branches_save [lmap branch $branches {
-    expr {[dict exists $trimmed [lindex $branch 0]] ? [dict get $trimmed [lindex $branch 0]] : $branch}
+    expr {[dict exists $done [lindex $branch 0]] ? [dict get $done [lindex $branch 0]] : $branch}
   }]
 }
 
