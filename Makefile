@@ -205,6 +205,22 @@ eco-mend:
 	$(call eco_extract,$(ECO_OUTPUT),mend)
 	$(call eco_round,report,$(ECO_OUTPUT),mend,)
 
+# Resume the ECO at its mend round, from the repair round's database in
+# build/gdc/eco, after the mend round stopped; the stage stamp is brought up
+# to date first, so that make goes on from the final stage after it
+.PHONY: eco-resume-mend
+eco-resume-mend: $(STAMPS)/eco.hash
+	test -s $(ECO_WORK)/repair.odb && test -s $(ECO_WORK)/repair_slow.spef && test -s $(ECO_WORK)/repair_fast.spef
+	sed -i '/^mend before/d' $(GDC_BUILD)/reports/eco/summary.txt
+	$(call eco_round,mend,$(ECO_WORK)/repair.odb,repair,$(RESULTS)/5_4_eco.odb)
+	$(call eco_extract,$(RESULTS)/5_4_eco.odb,mend)
+	$(call eco_round,report,$(RESULTS)/5_4_eco.odb,mend,)
+	cat $(ECO_WORK)/trim.log $(ECO_WORK)/repair.log $(ECO_WORK)/report_repair.log $(ECO_WORK)/mend.log \
+	  $(ECO_WORK)/report.log > $(GDC_BUILD)/logs/5_4_eco.log
+	cat $(GDC_BUILD)/reports/eco/summary.txt
+	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
+	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+
 # Final database, netlist, parasitics and GDS
 $(RESULTS)/6_final.odb: $(STAMPS)/final.hash | $(RESULTS)/5_4_eco.odb
 	rm -f $(RESULTS)/6_*

@@ -908,14 +908,14 @@ The ECO stage trims again on the routed database, with parasitics
 extracted at ss with the kit's rules: the skew schedule's groups and the
 register-tree branches, to the mean arrival after the mux of the core
 tree's other branches. Those other branches keep their cells, since each
-changed cell means another route, unless one arrives more than 0.15 ns
-after that mean: it then loses the delay cells that the tree stage put in
-front of its driver, and is trimmed again with the others. On run r08's
-routed database the placement estimate had put two schedule groups 0.20
-and 0.22 ns early and the register tree 0.23 ns early. On run r12's, one
-unscheduled branch with a tree-stage delay cell arrived 0.22 ns late,
-and its 39 flops were the only ones over the 3.5 ns insertion limit (3.543
-ns in shift at ss).
+changed cell means another route, unless one arrives more than 0.08 ns
+after that mean. Such a branch loses the delay cells that the tree stage
+put in front of its driver; one without delay cells has its driver split
+in two, as above, which halves the load on the driver's long wire. Both
+are then trimmed with the others. On run r12's routed database one
+unscheduled branch with a tree-stage delay cell arrived 0.22 ns late, and
+its 39 flops were the only ones over the 3.5 ns insertion limit (3.543 ns
+in shift at ss).
 
 A delay cell adds at least 0.19 ns at ss, so the ECO's trim keeps a
 branch early when an added delay cell would leave it more than 0.05 ns
@@ -923,8 +923,16 @@ late. Early arrivals stay within the schedule's 0.2 ns and cost no
 insertion delay. On run r13's routed database the trim added one to the
 u_kstate read-data branch, 0.111 ns early, and its 32 flops ended 0.202 ns
 after the unscheduled flops' mean at ss and 3.503 ns from tclk in shift.
-On run r14's, with the limit, that branch stayed 0.143 ns early and every
-entry held within 0.2 ns at ss, tt and ff.
+
+No branch leaves the ECO's trim farther from its target than it came.
+The trim measures each branch that it trims before and after, on the
+parasitics of the changed nets, and puts back as it came any branch that
+ends more than 0.01 ns farther off: its delay cells with their masters,
+the masters of its other cells, and its driver unsplit. A restored delay
+cell is then sized towards the target, and the best size tried stands,
+the restored one included. Taking a late branch's delay cell out can
+otherwise leave it far early, when no delay cell that the trim may add
+brings it back within the late limit.
 
 The trim times the trunks on the route before its round, and each ECO
 round then routes the netlist again from a new global route. The global
@@ -951,22 +959,12 @@ round the output of u_engine's clock gate went from 29 to 110 um of met4
 with the same pins, and the gate's four branches came 0.10 to 0.12 ns
 later, so that tclk reached 3.524 ns in shift at ss. Since 794421f every
 clock net down to the kit builder's leaf level keeps its guides when its
-pins are unchanged, and an unscheduled branch more than 0.08 ns after the
-core tree's mean on the routed parasitics (0.15 ns before) loses its delay
-cells and is trimmed again. In run r16 tclk's latest flop in shift at ss
-came at 3.452 ns, clk_core's in func at 3.338 ns, and the spread of the
-unscheduled flops at ss was 0.371 ns. Since b2790bc every net whose pins a
-round leaves unchanged keeps its guides, because r16's ECO had put a scan
-enable net with a sink 970 um from its driver on met1 and met2 (0.872 ns
-of slew at ss, against 0.523 ns in the flow's route). In run r18, the run of
-release 1.0, tclk's latest flop in shift at ss came at 3.441 ns,
-clk_core's in func at 3.336 ns, and the spread of the unscheduled flops
-at ss was 0.392 ns. In run r19 tclk's latest flop in shift at ss came at
-3.505 ns and the spread at ss was 0.653 ns, both over their limits: the
-trim round took the delay cell out of a branch that read 0.095 ns late
-(``clock_core_leaf_23``, behind lane stage 2's clock gate), which left it
-0.475 ns early, and the latest flops sit under ``clock_core_leaf_15``, a
-three-level leaf tree 1.35 ns deep behind ``clock_core_gate_2``.
+pins are unchanged, and the late limit of the ECO's trim is 0.08 ns (it
+was 0.15 ns). Since b2790bc every net whose pins a round leaves unchanged
+keeps its guides, because r16's ECO had put a scan enable net with a sink
+970 um from its driver on met1 and met2 (0.872 ns of slew at ss, against
+0.523 ns in the flow's route). The integration notes give the arrivals of
+the current layout.
 
 Latency budget
 --------------

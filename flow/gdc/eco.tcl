@@ -831,7 +831,10 @@ if {$moved == 0 && [dict size $touched] == 0} {
   # in its diode placement (RepairAntennas::setDiodeLoc, dbInst::getBBox),
   # in r11's first round and twice in trials on r09's first-round
   # database. A trial that took out every diode ran on. So the remaining
-  # diodes are renamed for the round.
+  # diodes are renamed for the round, in every round, whether or not it
+  # took any off: a round's input can hold diodes that the previous
+  # round's last antenna repair named after its own count, and the mend
+  # round of r20 stopped so, in the same function, with none taken off.
   set diodes 0
   foreach name $::eco_diode_nets {
     foreach iterm [[$block findNet $name] getITerms] {
@@ -842,15 +845,13 @@ if {$moved == 0 && [dict size $touched] == 0} {
     }
   }
   set renamed 0
-  if {$diodes > 0} {
-    foreach inst [$block getInsts] {
-      if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2" && [regexp {^ANTENNA_[0-9]+$} [$inst getName]]} {
-        while {[$block findInst eco_${round}_diode_$renamed] ne "NULL"} {
-          incr renamed
-        }
-        $inst rename eco_${round}_diode_$renamed
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "sky130_fd_sc_hd__diode_2" && [regexp {^ANTENNA_[0-9]+$} [$inst getName]]} {
+      while {[$block findInst eco_${round}_diode_$renamed] ne "NULL"} {
         incr renamed
       }
+      $inst rename eco_${round}_diode_$renamed
+      incr renamed
     }
   }
   puts "eco: $diodes antenna diodes taken off [llength $::eco_diode_nets] nets of buffered SRAM inputs, $renamed diodes renamed"

@@ -119,7 +119,7 @@ You need these tools, as installed on the project's machines:
 | `make cts` | Clock trees, timing repair, reports, the latency table, the clock-tree picture and the written skew schedule |
 | `make grt` | Global route with repair and antenna repair |
 | `make route` | Detailed route and filler cells |
-| `make eco` | Two rounds on the routed database, each on parasitics extracted with the kit's rules in sessions of their own: the schedule's groups and the register tree trimmed again (an unscheduled branch more than 0.08 ns late loses the tree stage's delay cells in front of it and is trimmed too, and a delay cell that the trim adds may leave its branch at most 0.05 ns late), electrical repair, then the driver of each load still over 75% of the slew limit one drive strength up, a buffer beside each SRAM pin at 70% of its slew or capacitance limit or more (a buffered input's net loses the antenna diodes that served the SRAM pin), setup and hold repair, and a new route in which every net that the round left unchanged keeps its input guides; then a report on the result's parasitics (`build/gdc/reports/eco/summary.txt`), and one more repair round and report when that report finds a miss. If the global router stops inside the antenna repair after a round's global route (GRT-0183), the round routes every net again and repairs with diodes only |
+| `make eco` | Two rounds on the routed database, each on parasitics extracted with the kit's rules in sessions of their own: the schedule's groups and the register tree trimmed again (an unscheduled branch more than 0.08 ns late loses the tree stage's delay cells in front of it, or has its driver split in two when it has none, and is trimmed too; a delay cell that the trim adds may leave its branch at most 0.05 ns late; a branch that ends farther from its target than it came is put back as it came), electrical repair, then the driver of each load still over 75% of the slew limit one drive strength up, a buffer beside each SRAM pin at 70% of its slew or capacitance limit or more (a buffered input's net loses the antenna diodes that served the SRAM pin), setup and hold repair, and a new route in which every net that the round left unchanged keeps its input guides; then a report on the result's parasitics (`build/gdc/reports/eco/summary.txt`), and one more repair round and report when that report finds a miss. If the global router stops inside the antenna repair after a round's global route (GRT-0183), the round routes every net again and repairs with diodes only |
 | `make final` | Final database, netlist, parasitics, GDS, reports and pictures |
 | `make signoff` | Everything above, then a whole `signoff run`, the scan flush and its fault, the own checks and their faults, the hand-off views and their faults, and the four-state check and its fault |
 | `make checks` | The own checks on the routed design, with sign-off's extraction of each corner when it exists (else the flow's SPEF), failing on any net with a load left without parasitics: utilization by the specification's definition, insertion delay and skew in both modes at three corners, the skew schedule against the routed arrivals, hold-buffer area, chain balance |
