@@ -183,43 +183,64 @@ eco-rounds:
 	$(call eco_round,repair,$(ECO_WORK)/trim.odb,trim,$(ECO_OUTPUT))
 	$(call eco_extract,$(ECO_OUTPUT),repair)
 	$(call eco_round,report,$(ECO_OUTPUT),repair,)
-	@if grep -Eq '^after .*(violations [1-9]|setup +-|hold +-)' $(GDC_BUILD)/reports/eco/summary.txt; then \
-	  $(MAKE) --no-print-directory eco-mend ECO_OUTPUT=$(ECO_OUTPUT); \
-	fi
-	cat $(ECO_WORK)/trim.log $(ECO_WORK)/repair.log $$(ls $(ECO_WORK)/report_repair.log $(ECO_WORK)/mend.log 2>/dev/null) \
-	  $(ECO_WORK)/report.log > $(GDC_BUILD)/logs/5_4_eco.log
-	cat $(GDC_BUILD)/reports/eco/summary.txt
+	@for mend in mend:repair mend2:mend; do \
+	  if grep -Eq '^after .*(violations [1-9]|setup +-|hold +-)' $(GDC_BUILD)/reports/eco/summary.txt; then \
+	    $(MAKE) --no-print-directory eco-mend ECO_OUTPUT=$(ECO_OUTPUT) MEND=$${mend%:*} PREVIOUS=$${mend#*:} || exit 1; \
+	  fi; \
+	done
+	$(MAKE) --no-print-directory eco-log
 
-# One more repair round when the report round finds a miss
+# One more repair round when the report round finds a miss, twice at most
 # The report round reads the route that followed the repair, and the repair
 # leaves some nets between its slew margin and the limit: a trial of the
 # rounds of b2790bc on r15's routed database ended with three pins of one
-# net at 0.75 ns of slew at ss, 0.749 ns after the trim round already.
+# net at 0.75 ns of slew at ss, 0.749 ns after the trim round already. Each
+# round's route moves the broadcast of u_code's reference bit by up to
+# 0.2 ns and can leave one more pin over the slew limit, so a second round
+# (mend2) follows when the first leaves a miss.
+# MEND names the round, PREVIOUS the round whose output it repairs.
+MEND ?= mend
+PREVIOUS ?= repair
 .PHONY: eco-mend
 eco-mend:
-	mv $(ECO_OUTPUT) $(ECO_WORK)/repair.odb
-	mv $(basename $(ECO_OUTPUT)).sdc $(ECO_WORK)/repair.sdc
-	mv $(ECO_WORK)/report.log $(ECO_WORK)/report_repair.log
-	sed -i 's/^after         /repair after  /' $(GDC_BUILD)/reports/eco/summary.txt
-	$(call eco_round,mend,$(ECO_WORK)/repair.odb,repair,$(ECO_OUTPUT))
-	$(call eco_extract,$(ECO_OUTPUT),mend)
-	$(call eco_round,report,$(ECO_OUTPUT),mend,)
+	mv $(ECO_OUTPUT) $(ECO_WORK)/$(PREVIOUS).odb
+	mv $(basename $(ECO_OUTPUT)).sdc $(ECO_WORK)/$(PREVIOUS).sdc
+	mv $(ECO_WORK)/report.log $(ECO_WORK)/report_$(PREVIOUS).log
+	sed -i "s/^after         /$$(printf '%-14s' '$(PREVIOUS) after')/" $(GDC_BUILD)/reports/eco/summary.txt
+	$(call eco_round,$(MEND),$(ECO_WORK)/$(PREVIOUS).odb,$(PREVIOUS),$(ECO_OUTPUT))
+	$(call eco_extract,$(ECO_OUTPUT),$(MEND))
+	$(call eco_round,report,$(ECO_OUTPUT),$(MEND),)
 
-# Resume the ECO at its mend round, from the repair round's database in
-# build/gdc/eco, after the mend round stopped; the stage stamp is brought up
-# to date first, so that make goes on from the final stage after it
-.PHONY: eco-resume-mend
-eco-resume-mend: $(STAMPS)/eco.hash
-	test -s $(ECO_WORK)/repair.odb && test -s $(ECO_WORK)/repair_slow.spef && test -s $(ECO_WORK)/repair_fast.spef
-	sed -i '/^mend before/d' $(GDC_BUILD)/reports/eco/summary.txt
-	$(call eco_round,mend,$(ECO_WORK)/repair.odb,repair,$(RESULTS)/5_4_eco.odb)
-	$(call eco_extract,$(RESULTS)/5_4_eco.odb,mend)
-	$(call eco_round,report,$(RESULTS)/5_4_eco.odb,mend,)
-	cat $(ECO_WORK)/trim.log $(ECO_WORK)/repair.log $(ECO_WORK)/report_repair.log $(ECO_WORK)/mend.log \
+# The stage's log, every round in turn, and its summary
+.PHONY: eco-log
+eco-log:
+	cat $(ECO_WORK)/trim.log $(ECO_WORK)/repair.log \
+	  $$(ls $(ECO_WORK)/report_repair.log $(ECO_WORK)/mend.log $(ECO_WORK)/report_mend.log $(ECO_WORK)/mend2.log 2>/dev/null) \
 	  $(ECO_WORK)/report.log > $(GDC_BUILD)/logs/5_4_eco.log
 	cat $(GDC_BUILD)/reports/eco/summary.txt
+
+# Resume the ECO at a mend round (MEND, PREVIOUS as for eco-mend), from
+# the stage's database of the round before it, after a stop: the stage
+# stamp is brought up to date first, so that make goes on from the final
+# stage after it. PREVIOUS=repair starts from build/gdc/eco/repair.odb,
+# which eco-mend left there; a later round starts from 5_4_eco.odb.
+.PHONY: eco-resume-mend
+eco-resume-mend: $(STAMPS)/eco.hash
+	if [ "$(PREVIOUS)" = repair ]; then \
+	  test -s $(ECO_WORK)/repair.odb && sed -i '/^mend before/d' $(GDC_BUILD)/reports/eco/summary.txt && \
+	  $(MAKE) --no-print-directory eco-resume-round; \
+	else \
+	  $(MAKE) --no-print-directory eco-mend ECO_OUTPUT=$(RESULTS)/5_4_eco.odb; \
+	fi
+	$(MAKE) --no-print-directory eco-log
 	cp $(RESULTS)/5_4_eco.odb $(RESULTS)/5_route.odb
 	cp $(RESULTS)/5_4_eco.sdc $(RESULTS)/5_route.sdc
+
+.PHONY: eco-resume-round
+eco-resume-round:
+	$(call eco_round,$(MEND),$(ECO_WORK)/$(PREVIOUS).odb,$(PREVIOUS),$(RESULTS)/5_4_eco.odb)
+	$(call eco_extract,$(RESULTS)/5_4_eco.odb,$(MEND))
+	$(call eco_round,report,$(RESULTS)/5_4_eco.odb,$(MEND),)
 
 # Final database, netlist, parasitics and GDS
 $(RESULTS)/6_final.odb: $(STAMPS)/final.hash | $(RESULTS)/5_4_eco.odb

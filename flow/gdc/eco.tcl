@@ -3,6 +3,8 @@
 # ECO_ROUND names the round:
 #   trim    the clock branches trimmed again, then electrical and timing repair
 #   repair  electrical and timing repair only
+#   mend    a repair round again, when the report round finds a miss;
+#           a second one is mend2
 #   report  the summary and reports of the database, with no change
 # Each round reads the parasitics extracted from its input database in
 # sessions of their own (ECO_SPEF_SLOW, ECO_SPEF_FAST). Extraction in this
@@ -18,8 +20,8 @@ foreach name {ECO_ROUND ECO_INPUT_ODB ECO_SPEF_SLOW ECO_SPEF_FAST GDC_REPORTS GD
   }
 }
 set round $::env(ECO_ROUND)
-if {$round ni {trim repair mend report}} {
-  puts "eco: ECO_ROUND is $round, not trim, repair, mend or report"
+if {$round ni {trim repair report} && ![regexp {^mend[0-9]*$} $round]} {
+  puts "eco: ECO_ROUND is $round, not trim, repair, mend, mend2 and so on, or report"
   exit 1
 }
 if {$round ne "report"} {
