@@ -44,18 +44,19 @@ DR-7   medium    A configuration written mid-epoch takes effect  The core applie
 DR-8   medium    No minimum epoch length.                        EPOCH_LEN clamps to E_MIN = 64 frames and       bench ``epoch_len`` and              shown
                                                                  reads back clamped; an overrun is skipped and   ``overrun``
                                                                  counted.
-DR-9   high      In shift one tclk spans two unbalanced trees.   Clock muxes side by side near the die centre;   clocks in shift (port-register skew  failing
+DR-9   high      In shift one tclk spans two unbalanced trees.   Clock muxes side by side near the die centre;   clocks in shift (port-register skew  shown
                                                                  both trees to one insertion target.             passes); clock-tree check in shift,
                                                                                                                  r09: skew 0.40 ns at ss; r13 and
                                                                                                                  r14: 0.43 ns; r15: 0.48 ns; r16:
                                                                                                                  0.37 ns at ss; r18: 0.39 ns at ss;
                                                                                                                  r19: 0.65 ns at ss, over the 0.6 ns
-                                                                                                                 limit
+                                                                                                                 limit;
+                                                                                                                 r20: 0.38 ns at ss
 DR-10  high      The macro rows did not fit the 48% core.        25 um edge and 40 um inner channels; core       r03 and ``make floorplan-check``     shown
                                                                  recomputed from the synthesised area.
 DR-11  high      Ripple adders miss the period.                  Parallel-prefix adders, carry-save FIR,         placed timing at ss, r03             shown
                                                                  pipelined engines.
-DR-12  medium    Insertion delay at its 3.5 ns limit.            Tree target 3.0 ns, muxes near the centre.      clock-tree check on the routed       failing
+DR-12  medium    Insertion delay at its 3.5 ns limit.            Tree target 3.0 ns, muxes near the centre.      clock-tree check on the routed       shown
                                                                                                                  database, r09: 3.36 ns clk_core,
                                                                                                                  3.41 ns tclk, 3.35 ns hclk at ss;
                                                                                                                  r12 to r15: missed by 3 to 43 ps at
@@ -68,17 +69,20 @@ DR-12  medium    Insertion delay at its 3.5 ns limit.            Tree target 3.0
                                                                                                                  r19: tclk 3.505 ns in shift at ss,
                                                                                                                  over the 3.5 ns limit, clk_core
                                                                                                                  3.464 ns and hclk 3.327 ns in func
-                                                                                                                 at ss
+                                                                                                                 at ss;
+                                                                                                                 r20: tclk 3.469 ns in shift,
+                                                                                                                 clk_core 3.430 ns and hclk 3.324 ns
+                                                                                                                 in func at ss
 DR-13  medium    One column of skew offsets cannot hold at       ss, tt and ff columns from one tree.            schedule check on the routed         shown
                  every corner.                                                                                   database, r09: every entry within
                                                                                                                  0.128 ns (limit 0.2 ns); r12: all
                                                                                                                  22 within 0.142 ns; r13:
                                                                                                                  table_read_data +0.202 ns at ss;
-                                                                                                                 r14 to r16 and r18: all 22 within
-                                                                                                                 0.200 ns at ss, tt and ff
+                                                                                                                 r14 to r16 and r18 to r20: all 22
+                                                                                                                 within 0.200 ns at ss, tt and ff
 DR-14  medium    The placement gate planned a missed clock.      Trial gate -0.67 ns; 0 ns before the first      placed timing report at ss, r03      shown
                                                                  tree.
-RV-1   high      The tree's latency budget lay below the kit's   Budget rebuilt from the ss Liberty with the 5%  tree-stage latency table and the     failing
+RV-1   high      The tree's latency budget lay below the kit's   Budget rebuilt from the ss Liberty with the 5%  tree-stage latency table and the     shown
                  own cell delays. At ss the mux2_4 takes 0.42    derate: mean 2.7 ns, spread within 0.45 ns a    clock-tree check of r09: every
                  ns and the sdlclkp_4 0.42 to 0.52 ns, so the    tree, no arrival past 3.5 ns with its offset;   arrival under 3.42 ns at ss; r13 to
                  mean lands near 3.3 ns and no late offset fits  muxes at the core centre.                       r15: missed by 3 to 24 ps at ss;
@@ -90,7 +94,9 @@ RV-1   high      The tree's latency budget lay below the kit's   Budget rebuilt 
                                                                                                                  0.392 ns at ss;
                                                                                                                  r19: tclk 3.505 ns, means 3.225 to
                                                                                                                  3.263 ns, spread 0.653 ns at ss,
-                                                                                                                 over the limits
+                                                                                                                 over the limits;
+                                                                                                                 r20: tclk 3.469 ns, means 3.232 to
+                                                                                                                 3.267 ns, spread 0.383 ns at ss
 RV-2   high      In shift both trees are tclk. Trees 0.3 ns      Mean arrivals of the two trees from tclk        clock-tree check in shift at ss, tt  shown
                  apart, each with its own spread, give 0.71 ns   within 0.1 ns at ss; ungated taps get a delay   and ff, r09: skew 0.40 ns ss
                  of skew; ungated taps arrive 0.42 ns early.     matched to the clock gate.

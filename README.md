@@ -14,21 +14,17 @@ The block is flat, in sky130hd, at 75 MHz (clk_core, 13.333 ns) at
 ss_100C_1v60, with six kit SRAM macros, three clocks (clk_core, hclk,
 tclk) and two modes (func, shift).
 
-![Layout of run r19](runs/r19/layout_small.png)
+![Layout of run r20](runs/r20/layout_small.png)
 
-Run r19 (`runs/r19.rst`) is the layout of the current RTL, built by one
-`make signoff` at 2d9750b and judged at 02ce07e and 3a796ea, whose changes
-since touch only the bench's run list, the written skew schedule and the
-record of figures. The sign-off command gives SIGNOFF PASS on it, 29
-checks in the run that recorded its figures and 30 in the release run
-(`signoff run signoff/gdc.toml --release`, which passed at 3a796ea), in
-both modes at ss, tt and ff. Two of the project's own limits are not met
-on it: the clock-tree check finds 3.505 ns of insertion delay in shift at
-ss (limit 3.5 ns) and 0.653 ns of skew among the unscheduled flops at ss
-(limit 0.6 ns). The block is therefore not signed off at all of its
-targets, and r19 is no release. Release 1.0 (dbbb642, run r18) met every
-target, but its LMS step doubles a lane's delay against lane 0 instead of
-removing it. The figures below are r19's.
+Run r20 (`runs/r20.rst`) is the layout of the current RTL: run r19's
+routed database through the ECO stage again, with its clock-tree trim
+mended (in steps, as Open says), then the final stage, the sign-off
+command and every own check in `make signoff` at b6c7983 (the stages
+before the ECO are r19's, with equal input hashes). The sign-off command
+gives SIGNOFF PASS on it, 30 checks with the record, in both modes at ss,
+tt and ff, and every one of the project's own checks passes, the
+clock-tree check among them. It is the run of release 1.1 (see Release),
+which holds the LMS repair. The figures below are r20's.
 
 ## RTL freeze
 
@@ -41,30 +37,30 @@ must name the report, review or failing test behind it.
 
 ## Targets and results
 
-Function and layout figures are from run r19 (`runs/r19.rst`), with
+Function and layout figures are from run r20 (`runs/r20.rst`), with
 sign-off's extraction of each corner for the project's own checks (reports
-in `runs/r19/checks/`). The sign-off items are those of its run at 02ce07e.
+in `runs/r20/checks/`). The sign-off items are those of its run at b6c7983.
 
-| Target | Requirement | Measured (r19) | Where | State |
+| Target | Requirement | Measured (r20) | Where | State |
 |---|---|---|---|---|
 | Throughput | 4 complex samples per clk_core cycle | 4.0 (`FIGURE samples_per_cycle`, workload run) | signoff bench | met |
 | Bench | every run passes on RTL | every run passes (twelve runs, thirteen tests) | signoff bench | met |
 | Coverage | 90% lines and branches | 98.2% lines, 97.6% branches | signoff coverage | met |
 | Mutants | 85% of 30, 70% of 20 control | 100% of 30, 100% of 20 control | signoff mutants | met |
-| Setup | 0 ns, both modes, ss, tt, ff | +0.046 ns worst (func, ss, u_code's reference bit to lane 2's correlator sum) | signoff slack | met |
-| Hold | 0 ns, both modes, ss, tt, ff | +0.146 ns worst (ff) | signoff slack | met |
-| Electrical | 0.75 ns slew, Liberty capacitance | no pin over at any corner in either mode; worst slew 0.368 ns at ss | signoff electrical | met |
-| Clocks | clock-pin slew 150 ps at tt, port-register skew 0.5 ns func, 1.2 ns shift | all 13 items pass; clock-pin slew 121.0 ps at tt, port-register skew 0.110 ns func, 0.390 ns shift | signoff clocks | met |
+| Setup | 0 ns, both modes, ss, tt, ff | +0.180 ns worst (func, ss, u_code's reference bit to lane 2's correlator sum) | signoff slack | met |
+| Hold | 0 ns, both modes, ss, tt, ff | +0.148 ns worst (ff) | signoff slack | met |
+| Electrical | 0.75 ns slew, Liberty capacitance | no pin over at any corner in either mode; worst slew 0.355 ns at ss | signoff electrical | met |
+| Clocks | clock-pin slew 150 ps at tt, port-register skew 0.5 ns func, 1.2 ns shift | all 13 items pass; clock-pin slew 122.0 ps at tt, port-register skew 0.086 ns func, 0.320 ns shift | signoff clocks | met |
 | Utilization at the floorplan | 48% (synthesised cells plus macros over core) | 48.01% | `make check-utilization` | met |
 | Die area | at most 4,863,000 um2 | 4,861,838 um2 | signoff goals | met |
-| Placed instances | about 39,000 (estimate) | 83,645 routed (N_TAPS = 4) | signoff placement | see Sizing |
-| Scan chains | 8, within 10%, lockup latch, no chain ending on a synchroniser's first stage, heads near scan_in, tails near scan_out | 8 chains of 1,146 to 1,147 flops; one lockup latch; flush passes on r19's final netlist and fails on a broken chain | `make scan-flush`, `make check-scan_balance` | met |
-| Clock muxes | side by side at the core centre | at the core centre | r19 | met |
-| Insertion delay | at most 3.5 ns, both modes, every corner | tclk 3.505 ns in shift at ss; clk_core 3.464 ns and hclk 3.327 ns in func at ss; at most 1.919 ns at tt and ff | `make check-clock_tree` | **not met** |
-| Skew among unscheduled flops | at most 0.6 ns | 0.653 ns ss, 0.374 ns tt, 0.246 ns ff | `make check-clock_tree` | **not met** |
+| Placed instances | about 39,000 (estimate) | 83,600 routed (N_TAPS = 4) | signoff placement | see Sizing |
+| Scan chains | 8, within 10%, lockup latch, no chain ending on a synchroniser's first stage, heads near scan_in, tails near scan_out | 8 chains of 1,146 to 1,147 flops; one lockup latch; flush passes on r20's final netlist and fails on a broken chain | `make scan-flush`, `make check-scan_balance` | met |
+| Clock muxes | side by side at the core centre | at the core centre | r20 | met |
+| Insertion delay | at most 3.5 ns, both modes, every corner | tclk 3.469 ns in shift at ss; clk_core 3.430 ns and hclk 3.324 ns in func at ss; at most 1.909 ns at tt and ff | `make check-clock_tree` | met |
+| Skew among unscheduled flops | at most 0.6 ns | 0.383 ns ss, 0.249 ns tt, 0.184 ns ff (shift; func 0.373, 0.249, 0.184) | `make check-clock_tree` | met |
 | Skew schedule | offsets within 2.0 ns, routed within 200 ps | all 22 entries within 0.200 ns of their corner's column at ss, tt and ff | `make check-skew_schedule` | met |
-| Hold buffers | under 8% of cell area | 0.33% | `make check-hold_buffers` | met |
-| Global route | no overflow | 0 | r19 | met |
+| Hold buffers | under 8% of cell area | 0.27% | `make check-hold_buffers` | met |
+| Global route | no overflow | 0 | r20 (r19's global route) | met |
 | Detailed route | clean | every routing rule passes in sign-off's check | signoff routing | met |
 | Antennas | none | none | signoff antenna | met |
 | DRC and LVS | clean | both clean | signoff drc, lvs | met |
@@ -88,11 +84,12 @@ after synthesis, with the flow's settings (ABC speed script), at commit
 N_TAPS = 4 is nearest the planned 39,000 placed instances and is the
 default. The fixed part (correlators, history control, engines, register
 port) is larger than the plan's estimate: the count stays above 39,000 at
-every N_TAPS. In run r19 synthesis gives 67,117 cells (676,215 um2).
+every N_TAPS. In run r19, whose synthesis run r20 keeps, it gives 67,117
+cells (676,215 um2).
 
 The core follows from 48% utilization by the plan's definition:
 (676,215 um2 of cells + 1,613,405 um2 of macros) / 0.48 = 4.77 mm2.
-In r19:
+In r19 and r20:
 
 | | Width | Height | Area |
 |---|---|---|---|
@@ -119,7 +116,8 @@ You need these tools, as installed on the project's machines:
 | `make cts` | Clock trees, timing repair, reports, the latency table, the clock-tree picture and the written skew schedule |
 | `make grt` | Global route with repair and antenna repair |
 | `make route` | Detailed route and filler cells |
-| `make eco` | Two rounds on the routed database, each on parasitics extracted with the kit's rules in sessions of their own: the schedule's groups and the register tree trimmed again (an unscheduled branch more than 0.08 ns late loses the tree stage's delay cells in front of it, or has its driver split in two when it has none, and is trimmed too; a delay cell that the trim adds may leave its branch at most 0.05 ns late; a branch that ends farther from its target than it came is put back as it came), electrical repair, then the driver of each load still over 75% of the slew limit one drive strength up, a buffer beside each SRAM pin at 70% of its slew or capacitance limit or more (a buffered input's net loses the antenna diodes that served the SRAM pin), setup and hold repair, and a new route in which every net that the round left unchanged keeps its input guides; then a report on the result's parasitics (`build/gdc/reports/eco/summary.txt`), and one more repair round and report when that report finds a miss. If the global router stops inside the antenna repair after a round's global route (GRT-0183), the round routes every net again and repairs with diodes only |
+| `make eco` | Two rounds on the routed database, each on parasitics extracted with the kit's rules in sessions of their own: the schedule's groups and the register tree trimmed again (an unscheduled branch more than 0.08 ns late loses the tree stage's delay cells in front of it, or has its driver split in two when it has none, and is trimmed too; a delay cell that the trim adds may leave its branch at most 0.05 ns late; a branch that ends farther from its target than it came is put back as it came), electrical repair, then the driver of each load still over 75% of the slew limit one drive strength up, a buffer beside each SRAM pin at 70% of its slew or capacitance limit or more (a buffered input's net loses the antenna diodes that served the SRAM pin), setup and hold repair, and a new route in which every net that the round left unchanged keeps its input guides; then a report on the result's parasitics (`build/gdc/reports/eco/summary.txt`), and up to two more repair rounds (mend, mend2), each with its report, while the report finds a miss. If the global router stops inside the antenna repair after a round's global route (GRT-0183), the round routes every net again and repairs with diodes only |
+| `make eco-resume-mend` | After a stop in a mend round: that round (MEND=mend PREVIOUS=repair, or MEND=mend2 PREVIOUS=mend) and its report from the previous round's database, filed as the ECO stage files them; `make signoff` then goes on from the final stage |
 | `make final` | Final database, netlist, parasitics, GDS, reports and pictures |
 | `make signoff` | Everything above, then a whole `signoff run`, the scan flush and its fault, the own checks and their faults, the hand-off views and their faults, and the four-state check and its fault |
 | `make checks` | The own checks on the routed design, with sign-off's extraction of each corner when it exists (else the flow's SPEF), failing on any net with a load left without parasitics: utilization by the specification's definition, insertion delay and skew in both modes at three corners, the skew schedule against the routed arrivals, hold-buffer area, chain balance |
@@ -131,11 +129,10 @@ You need these tools, as installed on the project's machines:
 
 `.ci/run` installs Icarus Verilog when it is missing and the Python
 packages into a virtual environment, and calls `make test`. From a fresh
-clone of commit 02ce07e with an empty HOME, on 7 of the machine's 15 cores
-(`taskset`), it passed in 1,320 s (22 min; `make test` itself 1,312 s,
-most of it the sign-off command's function check), while a sign-off run
-used the other cores. At 19b8e93, on 4 cores beside run r19's flow, it
-took 1,065 s.
+clone of commit 98b7a43 with an empty HOME, on 7 of the machine's 15 cores
+(`taskset`), it passed in 1,102 s (18 min; `make test` itself 1,095 s,
+most of it the sign-off command's function check), while run r20's ECO
+used the other cores. At 02ce07e, in the same way, it took 1,320 s.
 
 `build/` holds every result. Each flow stage reruns only when the hash of
 its inputs changes.
@@ -171,37 +168,40 @@ Closed:
 - Floorplan: SRAM edges on the gcell grid, u_taps and u_kstate facing the
   core (chosen by a global route of both, `runs/floorplan_study.rst`), local
   ties for constant SRAM inputs. Global route with no overflow (r06 to
-  r19).
-- Sign-off of r19's layout: every check of the sign-off command passes at
-  02ce07e (`runs/r19/signoff_record_run_02ce07e.txt`): setup and hold in
-  both modes at every corner, electrical, clocks, antennas, routing rules,
-  DRC, LVS, IR drop, power, equivalence, gate-level simulation, crossings,
-  bench, coverage, mutants and goals; that run wrote the figures of
-  `runs/signoff.csv`. At 2d9750b it failed on the bench's run count and on
-  the record, as `runs/r19.rst` describes. The release run at 3a796ea
-  passed too (`runs/r19/signoff_release_run_3a796ea.txt`).
+  r20).
+- Sign-off of r20's layout: every check of the sign-off command passes at
+  b6c7983 (`runs/r20/signoff_run_b6c7983.txt`): setup and hold in both
+  modes at every corner, electrical, clocks, antennas, routing rules, DRC,
+  LVS, IR drop, power, equivalence, gate-level simulation, crossings,
+  bench, coverage, mutants, goals and the record of `runs/signoff.csv`
+  (written by r19's layout, within its tolerance here). The release run
+  at 0198969 passed too (`runs/r20/signoff_release_run_0198969.txt`).
+- Clock tree: insertion delay and skew within their limits in both modes
+  at ss, tt and ff (r20). The ECO's trim puts back any branch that it
+  leaves farther from its target than it found it, and splits the driver
+  of a late branch that has no delay cell to lose.
 - Crossings: the configuration transfer bank is judged as a qualified
-  crossing, captured only behind the request synchroniser (40 crossings in
-  r19's check).
-- Electrical: no pin is over a limit in r19. Since b2790bc every net that
+  crossing, captured only behind the request synchroniser.
+- Electrical: no pin is over a limit in r20. Since b2790bc every net that
   an ECO round leaves unchanged keeps its input guides, since 8d0c12b the
   driver of each load still over 75% of the slew limit after
-  `repair_design` goes one drive strength up, and since 802db0f a mend
-  round runs when the report round finds a miss (it did not need to run in
-  r19).
+  `repair_design` goes one drive strength up, and since b6c7983 up to two
+  mend rounds run while the report round finds a miss (r20 needed both).
 - The global router's stop in the ECO's antenna repair (GRT-0183, heap
   underflow during 3D maze routing, r17 and r18) is caught: since 4ab2c10
   the round routes every net again after that error and repairs with
-  diodes only. r19 did not meet the error.
+  diodes only. r19 and r20 did not meet the error. Since 4b1082d every
+  round renames its input's antenna diodes, without which r20's mend
+  round stopped in the antenna repair's diode placement.
 - Scan: eight chains within one flop of each other, one lockup latch, heads
-  beside scan_in and tails near the north window. The flush passes on r19's
+  beside scan_in and tails near the north window. The flush passes on r20's
   final netlist and fails on its bad input.
 - Skew schedule: all 22 entries within 0.2 ns at ss, tt and ff (r14 to
-  r19). Hold-buffer area 0.33% (r19).
+  r20). Hold-buffer area 0.27% (r20).
 - Hand-off views: `make views` built the GDS, LEF abstract, Liberty models
   (func at ss, tt, ff; shift at ss, ff, each corner in a session of its
   own), netlist, SPEF, integration SDCs and routed skew schedule from
-  r19's final database, and each view check passed and failed on its bad
+  r20's final database, and each view check passed and failed on its bad
   view.
 - The own clock checks read sign-off's extraction of each corner and fail
   on a SPEF that leaves nets with loads unannotated.
@@ -210,22 +210,26 @@ Closed:
 
 Open, and why:
 
-- Insertion delay and skew in r19 (see Targets). The ECO's trim round took
-  the tree stage's delay cell out of the branch behind
-  `clock_core_leaf_23` (one of the two leaves of lane stage 2's clock gate
-  in the engine), which read 0.095 ns late, and that left its 53 tap
-  registers 0.475 ns early at 2.811 ns; the trim adds a delay cell back
-  only when it leaves the branch at most 0.05 ns late, and none did. The
-  late end is the branch under `clock_core_leaf_15` (Kalman and engine
-  registers behind `clock_core_gate_2`), at up to 3.464 ns from clk_core
-  and 3.505 ns from tclk at ss; why that branch spreads so far was not
-  found. A repair would keep a delay cell whose removal overshoots, or put
-  a smaller delay in its place, and bring the late leaf in, and then needs
-  a whole sign-off again. It was not tried.
 - The worst setup path at ss is the broadcast of u_code's reference bit to
-  lane 2's correlator sum, at +0.046 ns in r19 (+0.049 ns in r18); earlier
-  trials missed it by up to 0.025 ns when the ECO's route moved it. The
-  mend round serves such a miss, but the margin is small.
+  lane 2's correlator sum, at +0.180 ns in r20 (+0.046 ns in r19). Each
+  ECO round's route moves it by up to 0.2 ns: in r20 the repair round left
+  it at -0.111 ns and the first mend round at +0.001 ns. Why the route
+  moves it so far was not found; the mend rounds repair it.
+- A delay cell that the tree trim tries in front of a split branch driver
+  and takes out again leaves the driver's copy on the clock gate itself
+  instead of the gate's copy (`clock_trim.tcl`, `clock_remove_delay`). In
+  r20 `clock_core_leaf_15_split` so hangs on `clock_core_gate_2`, which
+  drives five leaf buffers; its other branches come a little later, and
+  their flops are the latest of the core tree (3.469 ns from tclk in shift
+  at ss). Not mended, since the tree stage shares that code and a change
+  means a new tree.
+- r20 was not built in one clean `make signoff`: its stages before the ECO
+  are r19's (equal input hashes), its trim and repair rounds ran at
+  98b7a43, before every round renamed its input's antenna diodes, and its
+  mend2 round ran in an OpenROAD run of its own with the make recipe's settings
+  and thread count, beside a sign-off run (`runs/r20.rst`). A clean
+  rebuild at the release commit renames the diodes in those two rounds
+  as well; it has not been run.
 - Why the global router finds no path for the core tree's double-width
   trunk net in the ECO's antenna repair (GRT-0183) is not known; it is
   inside the router. The sign-off command's guide reports that the same
@@ -243,14 +247,21 @@ Open, and why:
 
 ## Release
 
-Release 1.0 is commit dbbb642. Run r18 (`runs/r18.rst`) is one `make
-signoff` of a clean checkout of it: SIGNOFF PASS, 30 checks, in both modes
-at ss, tt and ff, with every check of the project's own passing, the
-hand-off views built and checked, and the four-state check passing.
-`signoff run signoff/gdc.toml --release` then passed on the same checkout
-(`runs/r18/signoff_release_run.txt`). Its LMS step doubles a lane's delay
-against lane 0 instead of removing it. To rebuild it, check out dbbb642
-and run `make signoff`; the hand-off set is in `build/gdc/handoff/`.
+Release 1.1 is commit 0198969. Its layout is run r20 (`runs/r20.rst`):
+`make signoff` at b6c7983, whose flow and sign-off inputs equal
+0198969's (that commit only empties `signoff/pending`), gave SIGNOFF PASS,
+30 checks, in both modes at ss, tt and ff, with every check of the
+project's own passing, the hand-off views built and checked, and the
+four-state check passing. `signoff run signoff/gdc.toml --release` then
+passed at 0198969 on the same build
+(`runs/r20/signoff_release_run_0198969.txt`). It holds the LMS repair. To
+rebuild it, check out 0198969 and run `make signoff`; the hand-off set is
+in `build/gdc/handoff/`. r20 itself was built in steps, as Open says.
 
-No later commit is a release yet. To rebuild run r19, check out 02ce07e
-and run `make signoff`; its records and documents are in later commits.
+Release 1.0 is commit dbbb642 (run r18, `runs/r18.rst`). Its LMS step
+doubles a lane's delay against lane 0 instead of removing it; release 1.1
+replaces it.
+
+No script or patch of an ECO or metal change was written for one layout:
+the ECO's rounds are generic stages of the flow, and r20's layout needs
+every one of them.
