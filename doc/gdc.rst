@@ -935,35 +935,18 @@ otherwise leave it far early, when no delay cell that the trim may add
 brings it back within the late limit.
 
 The trim times the trunks on the route before its round, and each ECO
-round then routes the netlist again from a new global route. The global
-router does not hold clock nets to met3 and met4: a global route of run
-r14's trimmed database gave the trees' port, head, root and trunk nets
-9,510 um of met2 guide. In run r14 the repair round so moved 944 um of
-u_kstate's clk1 trunk and 81 um of clk_core's port trunk onto met1 and
-met2: 0.788 ns of slew at that trunk's leaf, and clk_core 0.11 ns later
-at ss. Since 9accccb, a trunk net whose pins and cells a round leaves as
-they were is routed again within the guides that it had in the round's
-input, and loses the diodes that the round's own global route gave it;
-the others take the new global route. In a trial of the trim round on run
-r14's routed database, 139 of the 154 trunk nets kept their guides; the
-15 others were the head net, five root nets and nine nets behind trimmed
-delay cells. On the trial's extracted parasitics at ss, u_kstate's clk1
-leaf saw 0.570 ns of slew (the flow's route 0.565, r14's trim round 0.624)
-and the clk_core mux's output arrived at 1.087 ns (1.088 and 1.156). In run r15, 2 of
-the 154 trunk nets changed their met1 and met2 wire by more than 50 um
-through the ECO (r14: 23), no pin was over the slew limit, and clk_core's
-latest flop in func at ss came at 3.413 ns (r14: 3.504 ns).
-
-The clock nets below the trunks moved the same way. In run r15's repair
-round the output of u_engine's clock gate went from 29 to 110 um of met4
-with the same pins, and the gate's four branches came 0.10 to 0.12 ns
-later, so that tclk reached 3.524 ns in shift at ss. Since 794421f every
-clock net down to the kit builder's leaf level keeps its guides when its
-pins are unchanged, and the late limit of the ECO's trim is 0.08 ns (it
-was 0.15 ns). Since b2790bc every net whose pins a round leaves unchanged
-keeps its guides, because r16's ECO had put a scan enable net with a sink
-970 um from its driver on met1 and met2 (0.872 ns of slew at ss, against
-0.523 ns in the flow's route). The integration notes give the arrivals of
+round then routes the netlist again. A new global route does not hold
+clock nets to met3 and met4, and moves signal nets between layers as
+freely: on run r14's trimmed database it gave the trees' port, head, root
+and trunk nets 9,510 um of met2 guide, and r14's repair round so moved
+944 um of u_kstate's clk1 trunk onto met1 and met2, which gave its leaf
+0.788 ns of slew and clk_core 0.11 ns more latency at ss. Run r16's repair
+round put a scan enable net with a sink 970 um from its driver on met1 and
+met2 (0.872 ns of slew at ss, against 0.523 ns in the flow's route). So
+every net whose pins a round leaves as they were is routed again within
+the guides that it had in the round's input, and keeps the antenna
+diodes that served them; only the nets that the round touches take the
+new global route. The integration notes give the arrivals of
 the current layout.
 
 Latency budget

@@ -197,21 +197,16 @@ foreach net [$block getNets] {
 # means another route.
 set ::eco_trim_branches {^(hist[0-3]_clk[01]|taps_clk[01]|kstate_clk[01]|eq[0-3]_taps_[0-9]+|hist[0-3]_read_add_write_[0-9]+|table_read_data_[0-9]+|code_reference_[0-9]+)$}
 # An unscheduled branch that arrives more than this late on the routed
-# parasitics loses the delay cells in front of its driver and is trimmed
-# again. In r12 the tree stage had put a delay cell (walked up to a
-# clkbuf_16) in front of clock_core_trunk_36, which the placement estimate
-# had seen early; routed, its 39 flops arrived about 0.25 ns after the core
-# tree's mean, the latest at 3.543 ns in shift at ss, over the 3.5 ns
-# insertion limit. In a trial of the trim round on a routed database of
-# r12's inputs (its ECO started from the same figures as r12's), the
-# branch read +0.217 ns from the reference, lost its delay cell, and was
-# trimmed to -0.044 ns; no other branch was over the limit. u_code's
-# reference bit, a schedule group since r12, is trimmed with the others.
-# In r15 the limit was 0.15 ns, and 13 branches between +0.08 and +0.14 ns
-# kept their delay cells; in shift at ss tclk reaches the core tree's mux
-# 0.1 ns after clk_core, so that the latest of them, u_snapshot_gate's at
-# +0.112 ns and 3.476 ns from tclk after the trim round, stood 24 ps from
-# the 3.5 ns insertion limit. At 0.08 ns they are trimmed too.
+# parasitics loses the delay cells in front of its driver, or has its
+# driver split when it has none, and is trimmed again. On r12's routed
+# database a branch behind a tree-stage delay cell (walked up to a
+# clkbuf_16) arrived 0.22 ns after the core tree's mean, its 39 flops up
+# to 3.543 ns in shift at ss, over the 3.5 ns insertion limit. In shift at
+# ss tclk reaches the core tree's mux about 0.1 ns after clk_core, so a
+# branch 0.08 ns late already stands within about 25 ps of that limit:
+# on r15's trimmed database u_snapshot_gate's branch, +0.112 ns, reached
+# 3.476 ns from tclk. u_code's reference bit, a schedule group, is trimmed
+# with the others.
 set ::eco_late_limit 0.08
 # A delay cell added by the trim must not leave its branch more than
 # 0.05 ns late; the branch then stays early. A delay cell adds at least
