@@ -36,7 +36,11 @@ KIT_LIB_DIR = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
 RCX_RULES = $(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A
 KIT_TECH_LEF = $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
 VIEWS_SRAM_LIBS = $(foreach m,$(SRAM_MACROS),$(GDC_BUILD)/views/$(m)_TT_1p8V_25C.lib)
-CHECK_VIEW = python3 $(GDC_ROOT)/scripts/check_handoff_views.py
+# The GDS check and its bad view need KLayout's Python module, which the
+# kit's tools install with the interpreter that PYTHON_EXE names; python3 on
+# PATH may be another (a virtual environment with numpy and pytest alone).
+VIEWS_PYTHON ?= $(or $(PYTHON_EXE),python3)
+CHECK_VIEW = $(VIEWS_PYTHON) $(GDC_ROOT)/scripts/check_handoff_views.py
 
 VIEWS_SPEF_FILES = $(filter %.spef,$(foreach c,$(VIEWS_CORNERS),$(call VIEWS_SPEF,$(c))))
 VIEWS_FILES = $(HANDOFF)/gdc.gds $(HANDOFF)/gdc.lef $(HANDOFF)/gdc.v $(VIEWS_SPEF_FILES) \
@@ -199,7 +203,7 @@ endef
 views-fault: $(VIEWS_FILES) $(VIEWS_WORK)/spef.checked
 	@rm -rf $(FAULT); mkdir -p $(FAULT)
 	@echo "views-fault: planting bad views in $(FAULT)"
-	@python3 -c 'import klayout.db as db, sys; layout = db.Layout(); top = layout.create_cell("gdc"); \
+	@$(VIEWS_PYTHON) -c 'import klayout.db as db, sys; layout = db.Layout(); top = layout.create_cell("gdc"); \
 	  cells = {name: layout.create_cell(name) for name in set(sys.argv[2:])}; \
 	  [top.insert(db.CellInstArray(cells[name].cell_index(), db.Trans())) for name in sys.argv[2:]]; \
 	  layout.write(sys.argv[1])' $(FAULT)/gdc_unmerged.gds $(SRAM_MACROS) \
