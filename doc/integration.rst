@@ -40,12 +40,12 @@ Pins
 
 The pins are placed by the flow inside the windows given in the
 specification (Floorplan, Pins). Their exact positions can move from one
-run to the next, so take them from the LEF of the hand-off set. In run r20
+run to the next, so take them from the LEF of the hand-off set. In run r21
 (its hand-off LEF) they lay as below, with y and x from the die's lower
 left corner.
 
 =====  ======  =====================================  ===========================
-Edge   Layer   Ports                                  Span in run r20
+Edge   Layer   Ports                                  Span in run r21
 =====  ======  =====================================  ===========================
 West   met3    adc_iq[31:0], adc_valid, pilot_out,    y = 983.62 to 1,029.86 um
                clk_core                               (clk_core at 1,018.98 um)
@@ -94,11 +94,11 @@ unscheduled flops, insertion_ns the latest arrival at any sink, and skew_ns
 the spread over the unscheduled flops. Use the row of the mode and corner
 that you time.
 
-In run r20 the mean arrivals at ss were 3.232 ns for clk_core and 3.240 ns
-for hclk in func, and 3.267 ns for tclk in shift; at tt 1.785, 1.776 and
-1.800 ns; at ff 1.179, 1.164 and 1.189 ns. The latest sink of tclk in
-shift at ss is at 3.469 ns, and clk_core's in func at ss at 3.430 ns. The
-spread of the unscheduled flops at ss is 0.373 ns in func and 0.383 ns in
+In run r21 the mean arrivals at ss were 3.211 ns for clk_core and 3.264 ns
+for hclk in func, and 3.284 ns for tclk in shift; at tt 1.774, 1.788 and
+1.809 ns; at ff 1.172, 1.171 and 1.194 ns. The latest sink of tclk in
+shift at ss is at 3.466 ns, and clk_core's in func at ss at 3.390 ns. The
+spread of the unscheduled flops at ss is 0.348 ns in func and 0.373 ns in
 shift.
 
 Timing model and constraints
@@ -187,7 +187,7 @@ edge. Chain 0 starts on the register tree and passes one lockup latch; the
 other chains are on the core tree. Shift length is the number of flops in
 the longest chain. The final run's chain lengths are in
 ``build/gdc/reports/scan_chains_measured.txt``, written by
-``make scan-flush``. In run r20 the chains held 1,146 to 1,147 flops.
+``make scan-flush``. In run r21 the chains held 1,146 to 1,147 flops.
 
 Drive the test ports in this order (the specification, Scan, gives each
 step's reason):
@@ -209,7 +209,7 @@ Power
 
 The block's VDD and VSS pins are its met5 straps, which run across the full
 width of the block at a 27.2 um pitch and end on the west and east die
-edges. Join the chip grid to the strap ends on both edges. In run r20 each
+edges. Join the chip grid to the strap ends on both edges. In run r21 each
 rail had 73 straps, so 146 ends, and these are the feed points of the
 sign-off drop check.
 
@@ -219,7 +219,7 @@ chip grid's own drop up to the strap ends adds to it and must be budgeted at
 the chip. The figure assumes each SRAM at 10 mW and the cells at the power of
 the testbench's workload run. The final run's figure is ir_drop_pct among
 the figures of the sign-off report (``build/signoff/gdc/report.json``). Run
-r20 measured 0.388% (6.98 mV) on the worse rail, an estimate (see
+r21 measured 0.388% (6.98 mV) on the worse rail, an estimate (see
 Estimates). If the chip feeds fewer strap ends, the block's drop is larger
 than its figure.
 
@@ -239,9 +239,9 @@ that passes through an SRAM is therefore an estimate:
 What was run
 ============
 
-The figures in this document come from run r20, and its pins from the LEF
-that ``make views`` wrote from r20's final database. The sign-off command
-gave SIGNOFF PASS on r20's final database, and every check of the
+The figures in this document come from run r21, and its pins from the LEF
+that ``make views`` wrote from r21's final database. The sign-off command
+gave SIGNOFF PASS on r21's final database, and every check of the
 project's own passed on it, the clock-tree check among them.
 ``make signoff`` builds the block from a clean checkout to GDS. It then runs
 the sign-off command on the final database in both modes at ss, tt and ff,

@@ -53,11 +53,16 @@ r20 is r19's routed database through the ECO stage again, with the mended
 clock-tree trim, and then the final stage and ``make signoff`` at b6c7983
 (see its record for the steps); its figures are sign-off's, which gave
 SIGNOFF PASS, and every own check passed. It is the run of release 1.1.
+r21 is one clean ``make signoff`` at fc49a12, whose flow and sign-off
+inputs equal release 1.1's; its figures are sign-off's, which gave
+SIGNOFF PASS, and every own check passed, while the hand-off views
+crashed in its environment and ``make signoff`` exited with status 2
+(see its record).
 
 Area is the standard-cell area at the stage reached, without macros, tap,
 fill or decap cells: r02 and r03 from the floorplan check of the placed
 database, r04 from the flow's design area after the tree less the tap
-cells, r05, r06, r09, r11 to r16 and r18 to r20 from sign-off's cell_area_um2. r01
+cells, r05, r06, r09, r11 to r16 and r18 to r21 from sign-off's cell_area_um2. r01
 has only its synthesised area, marked (s).
 
 =====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========  ===========
@@ -82,4 +87,5 @@ r17    1b2a438      ECO (x)    4         +0.070     0.000       +0.132    0     
 r18    dbbb642      GDS        4         +0.049     0.000       +0.147    0      0              83,396      962,556
 r19    2d9750b      GDS        4         +0.046     0.000       +0.146    0      0              83,645      966,896
 r20    b6c7983      GDS        4         +0.180     0.000       +0.148    0      0              83,600      966,738
+r21    fc49a12      GDS        4         +0.043     0.000       +0.143    0      0              82,743      964,404
 =====  ===========  =========  ========  =========  ==========  ========  =====  ============  ===========  ===========

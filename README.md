@@ -14,17 +14,17 @@ The block is flat, in sky130hd, at 75 MHz (clk_core, 13.333 ns) at
 ss_100C_1v60, with six kit SRAM macros, three clocks (clk_core, hclk,
 tclk) and two modes (func, shift).
 
-![Layout of run r20](runs/r20/layout_small.png)
+![Layout of run r21](runs/r21/layout_small.png)
 
-Run r20 (`runs/r20.rst`) is the layout of the current RTL: run r19's
-routed database through the ECO stage again, with its clock-tree trim
-mended (in steps, as Open says), then the final stage, the sign-off
-command and every own check in `make signoff` at b6c7983 (the stages
-before the ECO are r19's, with equal input hashes). The sign-off command
-gives SIGNOFF PASS on it, 30 checks with the record, in both modes at ss,
-tt and ff, and every one of the project's own checks passes, the
-clock-tree check among them. It is the run of release 1.1 (see Release),
-which holds the LMS repair. The figures below are r20's.
+Run r21 (`runs/r21.rst`) is the layout of the current RTL: one `make
+signoff` from a clean checkout of fc49a12, whose flow and sign-off inputs
+equal release 1.1's, with every stage, the ECO's rounds among them, run
+inside it. The sign-off command gives SIGNOFF PASS on it, 30 checks with
+the record, in both modes at ss, tt and ff, and every one of the
+project's own checks passes, the clock-tree check among them. The run's
+hand-off views crashed on its environment (a python3 without KLayout's
+module), so `make signoff` exited with status 2; see Open. The figures
+below are r21's.
 
 ## RTL freeze
 
@@ -37,30 +37,31 @@ must name the report, review or failing test behind it.
 
 ## Targets and results
 
-Function and layout figures are from run r20 (`runs/r20.rst`), with
+Function and layout figures are from run r21 (`runs/r21.rst`), with
 sign-off's extraction of each corner for the project's own checks (reports
-in `runs/r20/checks/`). The sign-off items are those of its run at b6c7983.
+in `runs/r21/checks/`). The sign-off items are those of its run at fc49a12
+(`runs/r21/signoff_run_fc49a12.txt`).
 
-| Target | Requirement | Measured (r20) | Where | State |
+| Target | Requirement | Measured (r21) | Where | State |
 |---|---|---|---|---|
 | Throughput | 4 complex samples per clk_core cycle | 4.0 (`FIGURE samples_per_cycle`, workload run) | signoff bench | met |
 | Bench | every run passes on RTL | every run passes (twelve runs, thirteen tests) | signoff bench | met |
 | Coverage | 90% lines and branches | 98.2% lines, 97.6% branches | signoff coverage | met |
 | Mutants | 85% of 30, 70% of 20 control | 100% of 30, 100% of 20 control | signoff mutants | met |
-| Setup | 0 ns, both modes, ss, tt, ff | +0.180 ns worst (func, ss, u_code's reference bit to lane 2's correlator sum) | signoff slack | met |
-| Hold | 0 ns, both modes, ss, tt, ff | +0.148 ns worst (ff) | signoff slack | met |
-| Electrical | 0.75 ns slew, Liberty capacitance | no pin over at any corner in either mode; worst slew 0.355 ns at ss | signoff electrical | met |
-| Clocks | clock-pin slew 150 ps at tt, port-register skew 0.5 ns func, 1.2 ns shift | all 13 items pass; clock-pin slew 122.0 ps at tt, port-register skew 0.086 ns func, 0.320 ns shift | signoff clocks | met |
+| Setup | 0 ns, both modes, ss, tt, ff | +0.043 ns worst (func, ss, u_code's reference bit to lane 2's correlator sum) | signoff slack | met |
+| Hold | 0 ns, both modes, ss, tt, ff | +0.143 ns worst (ff) | signoff slack | met |
+| Electrical | 0.75 ns slew, Liberty capacitance | no pin over at any corner in either mode; worst slew 0.369 ns at ss | signoff electrical | met |
+| Clocks | clock-pin slew 150 ps at tt, port-register skew 0.5 ns func, 1.2 ns shift | all 13 items pass; clock-pin slew 122.8 ps at tt, port-register skew 0.093 ns func, 0.320 ns shift | signoff clocks | met |
 | Utilization at the floorplan | 48% (synthesised cells plus macros over core) | 48.01% | `make check-utilization` | met |
 | Die area | at most 4,863,000 um2 | 4,861,838 um2 | signoff goals | met |
-| Placed instances | about 39,000 (estimate) | 83,600 routed (N_TAPS = 4) | signoff placement | see Sizing |
-| Scan chains | 8, within 10%, lockup latch, no chain ending on a synchroniser's first stage, heads near scan_in, tails near scan_out | 8 chains of 1,146 to 1,147 flops; one lockup latch; flush passes on r20's final netlist and fails on a broken chain | `make scan-flush`, `make check-scan_balance` | met |
-| Clock muxes | side by side at the core centre | at the core centre | r20 | met |
-| Insertion delay | at most 3.5 ns, both modes, every corner | tclk 3.469 ns in shift at ss; clk_core 3.430 ns and hclk 3.324 ns in func at ss; at most 1.909 ns at tt and ff | `make check-clock_tree` | met |
-| Skew among unscheduled flops | at most 0.6 ns | 0.383 ns ss, 0.249 ns tt, 0.184 ns ff (shift; func 0.373, 0.249, 0.184) | `make check-clock_tree` | met |
+| Placed instances | about 39,000 (estimate) | 82,743 routed (N_TAPS = 4) | signoff placement | see Sizing |
+| Scan chains | 8, within 10%, lockup latch, no chain ending on a synchroniser's first stage, heads near scan_in, tails near scan_out | 8 chains of 1,146 to 1,147 flops; one lockup latch; flush passes on r21's final netlist and fails on a broken chain | `make scan-flush`, `make check-scan_balance` | met |
+| Clock muxes | side by side at the core centre | at the core centre | r21 | met |
+| Insertion delay | at most 3.5 ns, both modes, every corner | tclk 3.466 ns in shift at ss; clk_core 3.390 ns and hclk 3.355 ns in func at ss; at most 1.924 ns at tt and ff | `make check-clock_tree` | met |
+| Skew among unscheduled flops | at most 0.6 ns | 0.373 ns ss, 0.258 ns tt, 0.189 ns ff (shift; func 0.348, 0.258, 0.189) | `make check-clock_tree` | met |
 | Skew schedule | offsets within 2.0 ns, routed within 200 ps | all 22 entries within 0.200 ns of their corner's column at ss, tt and ff | `make check-skew_schedule` | met |
-| Hold buffers | under 8% of cell area | 0.27% | `make check-hold_buffers` | met |
-| Global route | no overflow | 0 | r20 (r19's global route) | met |
+| Hold buffers | under 8% of cell area | 0.26% | `make check-hold_buffers` | met |
+| Global route | no overflow | 0 | r21 | met |
 | Detailed route | clean | every routing rule passes in sign-off's check | signoff routing | met |
 | Antennas | none | none | signoff antenna | met |
 | DRC and LVS | clean | both clean | signoff drc, lvs | met |
@@ -84,12 +85,11 @@ after synthesis, with the flow's settings (ABC speed script), at commit
 N_TAPS = 4 is nearest the planned 39,000 placed instances and is the
 default. The fixed part (correlators, history control, engines, register
 port) is larger than the plan's estimate: the count stays above 39,000 at
-every N_TAPS. In run r19, whose synthesis run r20 keeps, it gives 67,117
-cells (676,215 um2).
+every N_TAPS. In run r21 it gives 67,117 cells (676,215 um2).
 
 The core follows from 48% utilization by the plan's definition:
 (676,215 um2 of cells + 1,613,405 um2 of macros) / 0.48 = 4.77 mm2.
-In r19 and r20:
+In r21:
 
 | | Width | Height | Area |
 |---|---|---|---|
@@ -106,7 +106,9 @@ You need these tools, as installed on the project's machines:
 - OpenROAD flow scripts in `$FLOW_HOME`, with OpenROAD and KLayout,
 - Yosys with the slang frontend built in,
 - Verilator 5 and Icarus Verilog,
-- Python 3 with numpy and pytest,
+- Python 3 with numpy and pytest as `python3`, and a Python with
+  KLayout's module as `$PYTHON_EXE` (the kit's tools install one) for the
+  hand-off GDS check,
 - the sky130A kit in `$PDK_ROOT`, with its SRAM macros.
 
 | Command | What it does |
@@ -169,41 +171,40 @@ Closed:
 - Floorplan: SRAM edges on the gcell grid, u_taps and u_kstate facing the
   core (chosen by a global route of both, `runs/floorplan_study.rst`), local
   ties for constant SRAM inputs. Global route with no overflow (r06 to
-  r20).
-- Sign-off of r20's layout: every check of the sign-off command passes at
-  b6c7983 (`runs/r20/signoff_run_b6c7983.txt`): setup and hold in both
-  modes at every corner, electrical, clocks, antennas, routing rules, DRC,
-  LVS, IR drop, power, equivalence, gate-level simulation, crossings,
-  bench, coverage, mutants, goals and the record of `runs/signoff.csv`
-  (written by r19's layout, within its tolerance here). The release run
-  at 0198969 passed too (`runs/r20/signoff_release_run_0198969.txt`).
+  r21).
+- Sign-off of r21's layout, built by one `make signoff` from a clean
+  checkout of fc49a12: every check of the sign-off command passes
+  (`runs/r21/signoff_run_fc49a12.txt`): setup and hold in both modes at
+  every corner, electrical, clocks, antennas, routing rules, DRC, LVS, IR
+  drop, power, equivalence, gate-level simulation, crossings, bench,
+  coverage, mutants, goals and the record of `runs/signoff.csv`.
 - Clock tree: insertion delay and skew within their limits in both modes
-  at ss, tt and ff (r20). The ECO's trim puts back any branch that it
+  at ss, tt and ff (r21). The ECO's trim puts back any branch that it
   leaves farther from its target than it found it, and splits the driver
   of a late branch that has no delay cell to lose.
 - Crossings: the configuration transfer bank is judged as a qualified
   crossing, captured only behind the request synchroniser.
-- Electrical: no pin is over a limit in r20. Since b2790bc every net that
-  an ECO round leaves unchanged keeps its input guides, since 8d0c12b the
-  driver of each load still over 75% of the slew limit after
-  `repair_design` goes one drive strength up, and since b6c7983 up to two
-  mend rounds run while the report round finds a miss (r20 needed both).
+- Electrical: no pin is over a limit in r21. Every net that an ECO round
+  leaves unchanged keeps its input guides; the driver of each load still
+  over 75% of the slew limit after `repair_design` goes one drive
+  strength up; and up to two mend rounds run while the report round finds
+  a miss (r21 needed one).
 - The global router's stop in the ECO's antenna repair (GRT-0183, heap
-  underflow during 3D maze routing, r17 and r18) is caught: since 4ab2c10
-  the round routes every net again after that error and repairs with
-  diodes only. r19 and r20 did not meet the error. Since 4b1082d every
-  round renames its input's antenna diodes, without which r20's mend
-  round stopped in the antenna repair's diode placement.
+  underflow during 3D maze routing) is caught: the round then routes every
+  net again and repairs with diodes only. r19 to r21 did not meet the
+  error. Every round renames its input's antenna diodes, since the
+  antenna repair names new diodes from the count of diodes in the design.
 - Scan: eight chains within one flop of each other, one lockup latch, heads
-  beside scan_in and tails near the north window. The flush passes on r20's
+  beside scan_in and tails near the north window. The flush passes on r21's
   final netlist and fails on its bad input.
 - Skew schedule: all 22 entries within 0.2 ns at ss, tt and ff (r14 to
-  r20). Hold-buffer area 0.27% (r20).
+  r21). Hold-buffer area 0.26% (r21).
 - Hand-off views: `make views` built the GDS, LEF abstract, Liberty models
   (func at ss, tt, ff; shift at ss, ff, each corner in a session of its
   own), netlist, SPEF, integration SDCs and routed skew schedule from
-  r20's final database, and each view check passed and failed on its bad
-  view.
+  r21's final database at 1a90180, and each view check passed and failed
+  on its bad view (`runs/r21/views_run_1a90180.txt`). Inside r21's own
+  `make signoff` they crashed (see Open).
 - The own clock checks read sign-off's extraction of each corner and fail
   on a SPEF that leaves nets with loads unannotated.
 - CI: `make test` with the four-state check passes from a fresh clone with
@@ -211,26 +212,27 @@ Closed:
 
 Open, and why:
 
+- No `make signoff` has yet exited with status 0 from a clean checkout.
+  r21 built every stage in one run and gave SIGNOFF PASS with every own
+  check passing, but its hand-off views crashed: the GDS check ran under
+  `python3` from PATH, which in that run was a virtual environment
+  without KLayout's module. From 1a90180 that check runs under
+  `$PYTHON_EXE`, and `make views views-fault` passed on r21's build with
+  the same PATH; a whole clean `make signoff` at 1a90180 or later (about
+  4 h 45 min on 8 threads) has not been run.
 - The worst setup path at ss is the broadcast of u_code's reference bit to
-  lane 2's correlator sum, at +0.180 ns in r20 (+0.046 ns in r19). Each
-  ECO round's route moves it by up to 0.2 ns: in r20 the repair round left
-  it at -0.111 ns and the first mend round at +0.001 ns. Why the route
-  moves it so far was not found; the mend rounds repair it.
+  lane 2's correlator sum, at +0.043 ns in r21 (+0.180 ns in r20). Each
+  ECO round's route moves it by up to 0.2 ns: in r21 the repair round left
+  it at -0.008 ns and the mend round at +0.043 ns. Why the route moves it
+  so far was not found; the mend rounds repair it.
 - A delay cell that the tree trim tries in front of a split branch driver
   and takes out again leaves the driver's copy on the clock gate itself
   instead of the gate's copy (`clock_trim.tcl`, `clock_remove_delay`). In
-  r20 `clock_core_leaf_15_split` so hangs on `clock_core_gate_2`, which
+  r21 `clock_core_leaf_15_split` so hangs on `clock_core_gate_2`, which
   drives five leaf buffers; its other branches come a little later, and
-  their flops are the latest of the core tree (3.469 ns from tclk in shift
-  at ss). Not mended, since the tree stage shares that code and a change
-  means a new tree.
-- r20 was not built in one clean `make signoff`: its stages before the ECO
-  are r19's (equal input hashes), its trim and repair rounds ran at
-  98b7a43, before every round renamed its input's antenna diodes, and its
-  mend2 round ran in an OpenROAD run of its own with the make recipe's settings
-  and thread count, beside a sign-off run (`runs/r20.rst`). A clean
-  rebuild at the release commit renames the diodes in those two rounds
-  as well; it has not been run.
+  the core tree's latest flops are 34 ps inside the insertion limit
+  (3.466 ns from tclk in shift at ss). Not mended, since the tree stage
+  shares that code and a change means a new tree.
 - Why the global router finds no path for the core tree's double-width
   trunk net in the ECO's antenna repair (GRT-0183) is not known; it is
   inside the router. The sign-off command's guide reports that the same
@@ -248,21 +250,27 @@ Open, and why:
 
 ## Release
 
-Release 1.1 is commit 0198969. Its layout is run r20 (`runs/r20.rst`):
-`make signoff` at b6c7983, whose flow and sign-off inputs equal
-0198969's (that commit only empties `signoff/pending`), gave SIGNOFF PASS,
-30 checks, in both modes at ss, tt and ff, with every check of the
-project's own passing, the hand-off views built and checked, and the
-four-state check passing. `signoff run signoff/gdc.toml --release` then
-passed at 0198969 on the same build
-(`runs/r20/signoff_release_run_0198969.txt`). It holds the LMS repair. To
-rebuild it, check out 0198969 and run `make signoff`; the hand-off set is
-in `build/gdc/handoff/`. r20 itself was built in steps, as Open says.
+Release 1.1 is commit 0198969. It holds the LMS repair. Its flow and
+sign-off inputs equal fc49a12's, which differs from it only in
+`README.md`, `doc/` and `runs/`, so run r21 (`runs/r21.rst`) is its
+rebuild: one `make signoff` from a clean checkout of fc49a12 built every
+stage and gave SIGNOFF PASS, 30 checks, with every check of the project's
+own passing. To rebuild it, check out 0198969 and run `make signoff` with
+a `python3` on PATH that has numpy and KLayout's module (at that commit
+the hand-off GDS check runs under `python3`); the hand-off set is then in
+`build/gdc/handoff/`. r21's own `make signoff` had a `python3` without
+that module, and exited with status 2 on the hand-off views alone.
+Release 1.1's first layout, run r20 (`runs/r20.rst`), was built in steps
+from r19's routed database; the `signoff run --release` of 0198969 passed
+on it (`runs/r20/signoff_release_run_0198969.txt`).
 
 Release 1.0 is commit dbbb642 (run r18, `runs/r18.rst`). Its LMS step
 doubles a lane's delay against lane 0 instead of removing it; release 1.1
 replaces it.
 
 No script or patch of an ECO or metal change was written for one layout:
-the ECO's rounds are generic stages of the flow, and r20's layout needs
-every one of them.
+the ECO's rounds are generic stages of the flow. r21 needed the trim,
+repair and mend rounds; the second mend round (mend2) runs only when the
+first leaves a miss, and did not run in r21. `make eco-resume-mend` and
+`make eco-resume-round` resume a stopped round by hand; `make signoff`
+never runs them.
