@@ -46,6 +46,12 @@ PYTHON_EXE names, which the kit's tools install with KLayout's module.
 the same PATH, then built and checked the hand-off set from r21's final
 database (see Hand-off views). No flow stage ran again for it.
 
+Then, with r21's checkout at 0198969 (release 1.1; same flow and
+sign-off inputs), ``signoff run signoff/gdc.toml --release`` ran on r21's
+build (14 cores, 1,777 s) and gave SIGNOFF PASS, 30 checks passed, the
+record among them, with r21's figures; its report marks the run as a
+release (``r21/signoff_release_run_0198969.txt``).
+
 What changed
 ============
 

@@ -255,14 +255,18 @@ sign-off inputs equal fc49a12's, which differs from it only in
 `README.md`, `doc/` and `runs/`, so run r21 (`runs/r21.rst`) is its
 rebuild: one `make signoff` from a clean checkout of fc49a12 built every
 stage and gave SIGNOFF PASS, 30 checks, with every check of the project's
-own passing. To rebuild it, check out 0198969 and run `make signoff` with
-a `python3` on PATH that has numpy and KLayout's module (at that commit
-the hand-off GDS check runs under `python3`); the hand-off set is then in
-`build/gdc/handoff/`. r21's own `make signoff` had a `python3` without
-that module, and exited with status 2 on the hand-off views alone.
+own passing. `signoff run signoff/gdc.toml --release` at 0198969 then
+passed on r21's build (`runs/r21/signoff_release_run_0198969.txt`). To
+rebuild it, check out 0198969 and run `make signoff` with a `python3` on
+PATH that has numpy and KLayout's module (at that commit the hand-off GDS
+check runs under `python3`); the hand-off set is then in
+`build/gdc/handoff/`. No single run has done so with such a `python3`:
+r21's `make signoff` had one without that module and exited with status 2
+on the hand-off views alone, and the views were then built and checked on
+its build at 1a90180, which runs that check under `$PYTHON_EXE`.
 Release 1.1's first layout, run r20 (`runs/r20.rst`), was built in steps
-from r19's routed database; the `signoff run --release` of 0198969 passed
-on it (`runs/r20/signoff_release_run_0198969.txt`).
+from r19's routed database; the release run of 0198969 passed on it too
+(`runs/r20/signoff_release_run_0198969.txt`).
 
 Release 1.0 is commit dbbb642 (run r18, `runs/r18.rst`). Its LMS step
 doubles a lane's delay against lane 0 instead of removing it; release 1.1
