@@ -131,11 +131,11 @@ You need these tools, as installed on the project's machines:
 
 `.ci/run` installs Icarus Verilog when it is missing and the Python
 packages into a virtual environment, and calls `make test`. From a fresh
-clone of commit 0198969 (release 1.1) with an empty HOME, on 4 of the
-machine's 15 cores (`taskset`), it passed in 1,431 s (24 min; `make test`
-itself 1,422 s, most of it the sign-off command's function check), while
-the release run used the other cores. At 98b7a43, on 7 cores beside run
-r20's ECO, it took 1,102 s.
+clone of commit c7fc4ff with an empty HOME, on 4 of the machine's 15
+cores (`taskset`), it passed in 1,148 s (19 min; `make test` itself
+1,142 s, most of it the sign-off command's function check), with the other
+cores idle. From a fresh clone of 0198969 (release 1.1)
+on 4 cores it took 1,431 s.
 
 `build/` holds every result. Each flow stage reruns only when the hash of
 its inputs changes.
